@@ -1,0 +1,220 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+had only the requirements and the plan. Each finding below has a failing case
+worked through the plan, and the plan and the specification now carry its fix.
+R1 to R12 come from that review, and R13 to R18 from a second reading of the
+plan done the same way. A serious finding breaks a requirement or hangs or
+corrupts the output, and a moderate one costs margin or throughput only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An all-delta group without runs needs 9 symbols. With one symbol per
+       two-cycle turn and the map read inside the loop, a lane takes 4.5
+       cycles a block, and 24 lanes give 5,333 blocks per 1,000 cycles, short
+       of one block in four cycles and of the 5,700 goal.
+     - serious
+     - The loop resolves up to two symbols a turn with a second compare bank.
+       The next table comes from flops (limits, delta flags per prediction
+       rank, ranks of the repeat, run and escape symbols), and the map read
+       follows the loop.
+     - bench run ``all_delta``, one block in four cycles per lane, and placed
+       timing of the lane at SS (planned)
+   * - R2
+     - The stream is in order and a lane buffers two words. A 25th slice
+       opened while all 24 lanes are mid-slice deadlocks the dispatcher.
+       Slices longer than a lane's buffer, or of unequal rates (12 at 16 and
+       12 at 32 bits a block), throttle the stream to 4,500 blocks per 1,000
+       cycles.
+     - serious
+     - A tag on each word and a marked last word. A slice past the limit of
+       partly sent slices is a stream error. Each lane has a 12-word FIFO in
+       the spare words of its row buffer, and the source interleaves slices in
+       proportion to their compressed size.
+     - bench run ``rates``, unequal rates and one slice too many
+   * - R3
+     - One table copy for the whole block and a barrier between files. A
+       1,024 x 1,024 RGBA file with its mip chain has two level-0 slices of
+       65,536 blocks, so 22 lanes idle and the next file waits, about 11% of
+       peak.
+     - serious
+     - Tables load into a tile mask and each tile records its file. A file's
+       slices go only to its tiles, and the next file loads into idle tiles
+       while the others decode.
+     - bench runs ``workload`` (three files, each in two tiles) and
+       ``table_masks`` (a load while other tiles decode)
+   * - R4
+     - A slice one word short, a code in the unused range of an incomplete
+       table, or prediction 0 in column 0 leaves a lane waiting for data that
+       never comes. It returns no credits, the next word blocks the
+       dispatcher and all lanes starve. After a core reset alone the fabric
+       keeps sending the file's words to empty tables.
+     - serious
+     - Bits past the data read as zero. On an error the lane records the
+       class, drops the words up to the marked last word, keeps returning
+       credits and frees itself. After a core reset no tile holds a file, and
+       words without a file or an open tag are dropped with an error.
+     - bench runs ``errors`` (each class in mid-traffic, then a good slice
+       that must decode exactly) and ``reset_core``
+   * - R5
+     - A reset asserted asynchronously and taken synchronously. With
+       ``stream_in`` valid and ready high when ``rst_n`` falls, the ready
+       flop still shows 1 at the next edge, the fabric counts the transfer,
+       and the input register resets at that same edge.
+     - serious
+     - Each reset passes a local synchronizer for assertion and release.
+       Readies and credits drop one cycle before the logic resets, and
+       transfers accepted before then are discarded, as the specification
+       states.
+     - bench runs ``reset_core`` and ``reset_ring``, each reset alone in
+       mid-traffic with an access in the first cycle after release
+   * - R6
+     - The format description gives 4 bits after the prediction repeat symbol
+       and 7 after the last run symbol, but the reference transcoder reads
+       chunked codes there. A decoder built from the description slips by a
+       bit after the first repeat in any encoder-made stream, and reads a
+       1,021-block run as 128.
+     - serious
+     - Both counts are chunked codes (4 and 7 value bits a chunk plus a
+       continuation bit), least significant chunk first. The counters cover a
+       whole slice, and a count past the slice is an error.
+     - bench run ``limits``, multi-chunk counts and a run across a full
+       1,024-block row
+   * - R7
+     - 17,000 SDFHx1 flops alone take 6,197 um2 of the 7,800 um2 planned for a
+       tile's cells, leaving 0.052 um2 per other cell, less than the smallest
+       NAND2. A 225 x 144 um tile would sit near 68%, not 63%.
+     - serious
+     - Tile cells about 9,700 um2, tile about 35,400 um2 (242 x 146 um), spine
+       about 80 um, die about 766 x 383 um, all recomputed from the trial
+       synthesis.
+     - trial synthesis and placement, then the utilization and floorplan
+       check on the placed tile (planned)
+   * - R8
+     - 400 ps in the top and 220 ps in a tile are 620 ps nominal and 651 ps
+       with a 5% late derate, over 650. With the tiles branching early, east
+       and west sinks differ by about 138 ps after common-path removal, over
+       120.
+     - serious
+     - At most 600 ps nominal (380 ps to a tile pin including its gate,
+       210 ps inside), 30 + 35 ps nominal skew, and a long common trunk to the
+       spine centre. The derated figures are reported by script.
+     - insertion and skew script on the routed levels at SS with OCV and at
+       FF (planned)
+   * - R9
+     - With the map read in the loop, its address needed a division by
+       eleven in the loop's first cycle, about 1,000 ps against 833.
+     - serious
+     - The map is packed by columns (word from place bits 7:0, field from bits
+       11:8) and loaded by read-modify-write, so there is no division. With
+       R1 the map read is outside the loop anyway.
+     - placed timing of the lane at SS (planned), and bench run ``table_masks``,
+       map entries checked through decoding
+   * - R10
+     - Port delays referred to the ideal clock at the corner pin leave
+       ``l2_wr`` about 270 ps short, because its register is clocked about
+       600 ps later to match the tiles. Hold on ``stream_in`` fails by about
+       225 ps the other way.
+     - moderate
+     - Port delays count from the mean clock arrival at our registers, which
+       models the fabric's and the L2's flops on the same balanced tree.
+     - sign-off timing and port budget checks of the top at SS and FF
+       (planned)
+   * - R11
+     - With rotating crossbar slots a request just after its slot waits three
+       cycles and returns seven cycles after it was ready. At ``LANES`` = 5 a
+       lane meets a bank once in five cycles, so a left-predicted flat region
+       runs at one block in five cycles.
+     - moderate
+     - A full crossbar with round robin per bank, four cycles from grant and
+       at most ``LANES`` - 1 lost arbitrations. A last-index register per
+       lane and codebook skips repeated indices. The BIST collar registers sit
+       off the functional path.
+     - bench run ``workload``, bank conflicts reported
+   * - R12
+     - A 60 um spine gives 2,187 horizontal tracks on M4 and M6 for about
+       1,400 signals, about 74% once power straps and via stacks take their
+       share.
+     - moderate
+     - Spine about 80 um, which follows from R7 and puts the cut at about
+       56%.
+     - congestion map of the top's global route (planned)
+   * - R13
+     - A file loaded into one tile with five slices partly sent. The fifth
+       slice open waits for a lane, and the other four slices' words are
+       stuck behind it in the stream, so the stream deadlocks within the
+       24-slice limit.
+     - serious, a legal-looking stream hangs the block
+     - Each file may have at most ``LANES`` x (tiles holding it) partly sent
+       slices. A further slice open is a TOO_MANY_SLICES error, and only that
+       slice's words are dropped.
+     - bench runs ``errors`` and ``rates``
+   * - R14
+     - A lane reuses the codebook entry of the previous file when the first
+       index of a new slice equals the last index it fetched, and after a
+       reset when that index is 0.
+     - serious, wrong blocks with no error
+     - Each last-index register has a valid bit, cleared at reset and at
+       every slice start.
+     - bench run ``table_masks``, reloads whose slices end and start on the
+       same indices
+   * - R15
+     - A file header selects a tile in which a slice is partly sent. The
+       header waits for lanes that wait for words behind the header, so the
+       stream hangs.
+     - serious, the stream hangs
+     - Such a header is a BUSY_HEADER stream error, and it and its global
+       words are dropped instead of waiting.
+     - bench run ``errors``
+   * - R16
+     - A slice ends at its last block or its last word, whichever comes
+       first. A lane that ends at its last block takes no more words, so one
+       surplus word never returns its credit and the stream stops for all
+       lanes. A flat slice whose data fits in one word ends at that word with
+       its blocks still undecoded.
+     - serious, one word hangs all lanes and a slice loses blocks
+     - A slice ends only when both its last block and its marked last word
+       have been taken. Surplus words are discarded in the lane, and a word
+       of an unknown tag drops only that word.
+     - bench runs ``errors`` (surplus word) and ``limits`` (flat slice in one
+       word)
+   * - R17
+     - Port readies follow the first reset synchronizer stage, which can be
+       metastable, so the fabric and our logic can disagree on whether a word
+       was taken as a reset arrives.
+     - serious, a port could accept a transfer in reset
+     - Readies and credits drop from stage 2 and the logic resets from a
+       third stage. Readies rise only after the third stage has released.
+     - bench run ``reset_core``, and the sign-off crossing check (planned)
+   * - R18
+     - A long run keeps one lane from reading its words. Its FIFO fills, the
+       slice's next word stalls the shared stream and the other lanes starve
+       until the run ends.
+     - moderate, throughput only, all slices still decode correctly
+     - The dispatcher reports per-tag FIFO space on ``stream_in_space``. A
+       source that sends a tag's words only while its space bit is high never
+       blocks the stream on a FIFO.
+     - bench run ``rates``, a long flat run beside unequal rates
+
+Status
+======
+
+The bench runs named above are written, and none has yet passed on the
+complete RTL. These checks do not exist yet and are marked planned:
+
+- placed timing of the lane at SS,
+- the utilization and floorplan check on the placed tile,
+- the insertion and skew script on the routed levels,
+- the congestion map of the top's global route,
+- the sign-off timing, port budget and crossing checks, which wait for the
+  sign-off configuration of each level.

@@ -1,0 +1,1029 @@
+=========================
+Sinoite-TXC specification
+=========================
+
+The transcoder sits beside the GPU's L2 in the console APU. It takes textures
+streamed as ETC1S slices with BasisLZ supercompression and writes BC1 blocks
+(color slices) and BC4 blocks (alpha or single-channel slices) into the L2,
+where the texture units read them natively. Other formats stay on the shader
+path. The block runs on the core clock, which is also the L2 fabric clock, so
+the write port needs no crossing.
+
+We build it on ASAP7 for 1.2 GHz (0.833 ns) at SS, 0.63 V, 100 C with 5% OCV,
+and check hold at FF as well. One tile (``txc_tile``) is hardened and placed six
+times (``u_tile0`` to ``u_tile5``) around a spine that holds the top level
+(``txc_top``). The sizing parameter ``LANES`` in ``txc_pkg`` sets the lanes per
+tile. It is 4, and the accepted range after trial synthesis is 2 to 5. All
+figures below are for ``LANES`` = 4 and are estimates until the trial synthesis
+replaces them.
+
+Ports, stream word fields, feed bus operations, lane table rows and ring
+registers are specified bit by bit in the interface specification. This
+document gives the behaviour behind them and the physical plan.
+
+Data flow
+=========
+
+A file's global data comes first on ``stream_in``. Its file header carries a
+tile mask that the source chooses from the file's slice count, and the
+endpoint, selector and table sections follow it. The dispatcher waits until
+the tiles of the mask are idle, then passes the header and the global words to
+the table builder. The builder decodes the code-length headers into canonical
+limits and symbol maps for the four slice tables, decodes the endpoint and
+selector codebooks, and writes everything over the feed bus into the masked
+tiles:
+
+- codebook entries into the four endpoint and four selector banks,
+- symbol maps into each lane's map SRAM,
+- limits, place offsets, counts and steering bits into each lane's flops,
+- the file number into the tile's ring register.
+
+Tiles outside the mask keep decoding meanwhile, so a file with a few long
+slices does not hold up the next file.
+
+Slice data follows. A slice begins with a slice open word, which the dispatcher
+sends to a free lane in a tile that holds the slice's file. The slice's data
+words carry its tag, so several slices can be interleaved in the stream. Each
+lane buffers up to 12 words in an input FIFO and returns a credit for each
+word it frees.
+
+A lane decodes one 4 x 4 block every four cycles. Its Huffman decoder reads the
+prediction, delta, selector and run symbols, the endpoint predictor takes the
+row above from the lane's row buffer, and the selector history supplies
+repeated selectors. The fetch stage then reads the endpoint and selector
+entries through the tile's two crossbars, and the re-packer turns each block
+into BC1 or BC4 and collects eight blocks into a 64-byte line. The tile's line
+arbiter sends whole lines out on the 128-bit line port in four beats. The
+output merger in the spine assembles each tile's beats into a 512-bit line and
+arbitrates the six tiles round robin onto ``l2_wr``.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Unit
+     - Level
+     - Contents
+   * - Stream input and dispatcher
+     - top
+     - input register, word parser, tag table (32 tags), lane credit counters,
+       feed bus driver
+   * - Table builder
+     - top
+     - code-length decoder, canonical code builder, codebook decoders with
+       their small tables in flops, BC1 extreme calculation
+   * - Output merger
+     - top
+     - six line assemblers, round-robin arbiter, ``l2_wr`` output register
+   * - Ring master
+     - top
+     - ring stop for the top registers, ring output register
+   * - Test control
+     - top
+     - shift-phase sequencer, tile and top clock gates, MBIST start and
+       result gathering
+   * - Lane (x ``LANES``)
+     - tile
+     - input FIFO, bit window, canonical Huffman decoder with limits in flops,
+       endpoint predictor, 64-entry selector history, block queue, fetch
+       stage, BC1/BC4 re-packer, line buffer
+   * - Crossbars
+     - tile
+     - endpoint and selector crossbars, round robin per bank
+   * - Tile services
+     - tile
+     - feed decoder, line arbiter, ring stop, MBIST engine, reset synchronizers
+
+Memories
+--------
+
+A tile holds 16 single-port ASAP7 fakeram macros. Each stands behind a
+project wrapper (``txc_sram_256x32``, ``txc_sram_256x64``, ``txc_sram_256x128``)
+that adds the BIST collar. The collar registers sit on the BIST side only, so
+the functional path gains one mux. The kit's simulation models OR a write into
+the old word, so we simulate with separate models of the same pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 10 50
+
+   * - Memory
+     - Macro
+     - Per tile
+     - Contents
+   * - Endpoint banks ``u_ep_bank0..3``
+     - ``fakeram_256x64``
+     - 4
+     - 1,024 endpoint entries, interleaved on index bits 1:0
+   * - Selector banks ``u_sel_bank0..3``
+     - ``fakeram7_256x32``
+     - 4
+     - 1,024 selector entries, interleaved on index bits 1:0
+   * - Row buffer ``u_rowbuf<l>``
+     - ``fakeram_256x64``
+     - 1 per lane
+     - endpoint index and prediction of the row above, and the input FIFO
+   * - Symbol map ``u_map<l>``
+     - ``fakeram_256x128``
+     - 1 per lane
+     - the four slice tables in canonical order
+
+A row buffer entry is a 10-bit endpoint index and a 2-bit prediction, so five
+entries fit in a 64-bit word. A row of 1,024 blocks takes 205 words and leaves
+51 of the 256. Twelve 240-bit FIFO words take four 64-bit words each, which is
+48 of the 51. The row traffic itself uses the port for one read and one write
+every five blocks, that is 2 cycles in 20.
+
+Stream packets
+==============
+
+A stream word is 256 bits, a 16-bit header (kind, last flag, tag) and a
+240-bit payload. Payload bit strings are read from bit 0 upward.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 46 30
+
+   * - Kind
+     - Word
+     - Payload
+     - Position in the stream
+   * - 1
+     - file header
+     - tile mask, file number, codebook sizes, section lengths
+     - starts a file load
+   * - 2
+     - global data
+     - 240 bits of the endpoint, selector or table section
+     - directly after its file header, in section order
+   * - 3
+     - slice open
+     - size in blocks, format, first line address, file number
+     - before the slice's first data word
+   * - 0
+     - slice data
+     - 240 bits of the slice's bit string, the last word marked
+     - after its slice open, interleaved with other slices
+
+We derive the tag overhead from two parts: the 16 header bits of each word
+(6.25%) and the open word of each slice. For a slice of n data words the share
+of stream bits spent on tags is
+
+  (16 n + 256) / (256 (n + 1))
+
+which is under 15% from n = 10 upward, that is for any slice of more than
+2,160 bits. Typical slices are far longer. The table gives the tag share and,
+for comparison, the total share that also counts the unused bits of each
+slice's last word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Slice
+     - Bits a block
+     - Data words
+     - Tag share
+     - Total share
+   * - 64 x 64 texels (256 blocks)
+     - 16
+     - 18
+     - 11.2%
+     - 15.8%
+   * - 64 x 64 texels
+     - 32
+     - 35
+     - 8.9%
+     - 11.1%
+   * - 128 x 128 texels (1,024 blocks)
+     - 16
+     - 69
+     - 7.6%
+     - 8.6%
+   * - 256 x 256 texels (4,096 blocks)
+     - 16
+     - 274
+     - 6.6%
+     - 6.9%
+   * - 256 x 256 with its mip chain (9 slices)
+     - 16
+     - 372
+     - 8.5%
+     - 10.4%
+   * - 1,024 x 1,024 with its mip chain (11 slices)
+     - 16
+     - 5,835
+     - 6.4%
+     - 6.6%
+
+Dispatcher
+==========
+
+The dispatcher takes one stream word a cycle and routes it by kind. It keeps
+a tag table of 32 entries (free, open on a lane, or dropping) and, for each of
+the six tiles, the file it holds or is loading.
+
+File header
+  The selected tiles are the header's mask AND the ring register
+  ``TILE_ENABLE``. The header is a stream error, and it and its global words
+  are dropped, if the selection is empty (EMPTY_MASK) or if any selected tile
+  has a lane holding a partly sent slice, that is opened but without its marked
+  last word yet (BUSY_HEADER). Otherwise the dispatcher stalls until the
+  selected tiles' lanes are all done and the builder is free, records the tiles as
+  loading file F and passes the header and its global words to the builder. A
+  header for F replaces F's tile set, and tiles outside it lose F. When the
+  builder has written all tables the tiles hold F. A table the builder
+  rejects (TABLE_ERROR) leaves its tiles holding no file.
+
+Slice open with tag t
+  If t is open already, the word is dropped with DUPLICATE_TAG and the open
+  slice continues. If no tile holds or loads the slice's file, the error is
+  NO_FILE and t becomes dropping until its marked last word. If the partly sent
+  slices of that file already number ``LANES`` times the tiles holding it, the
+  error is TOO_MANY_SLICES and t becomes dropping. Otherwise the dispatcher
+  stalls until a lane is free in a tile that holds the file with all tables
+  written, sends SLICE_OPEN to that lane and maps t to it.
+
+Slice data with tag t
+  A word of an open tag goes to its lane as SLICE_WORD once the lane has a
+  credit and its previous word left at least 4 cycles earlier. The marked last
+  word closes the tag, while the lane may still be decoding. A word of a
+  dropping tag is dropped, and its marked last word frees the tag. A word of a
+  free tag is dropped with UNKNOWN_TAG, and only that word is lost.
+
+Global data
+  A global word that no header expects is dropped with STRAY_GLOBAL.
+
+The per-file limit keeps the stream from deadlocking. A slice waiting for a
+lane stalls all words behind it, so the lanes it waits for must be able to
+finish without those words. That holds while a file has no more partly sent
+slices than lanes in the tiles holding it. Because each tile holds one file,
+the limit also caps the whole block at 6 x ``LANES`` = 24 partly sent slices.
+
+Each lane FIFO holds 12 words. The dispatcher keeps 12 credits per lane, takes
+one for each word it sends and gets one back with each ``lane_credit`` pulse.
+It reports on ``stream_in_space`` which tags can take a word without stalling,
+so that one long run that fills its lane's FIFO does not block the words of
+the other lanes. The source must still interleave slices in proportion to
+their compressed size per block to keep all lanes fed.
+
+The stream stalls (``stream_in_ready`` low) only while:
+
+- a file header waits for its tiles and the builder,
+- a slice open waits for a free lane in a tile holding its file,
+- a slice word's lane has no credit or received a word less than 4 cycles
+  earlier,
+- the builder is not ready for the next global word,
+- ``mbist_en`` is high or the core reset is in effect.
+
+Tables
+======
+
+The table builder decodes the three global sections as the format description
+"Basis Universal ETC1S and UASTC formats" lays them out in its sections "Bits
+and Huffman tables", "Endpoint codebook", "Selector codebook" and "Slice
+tables". It writes the endpoint and selector rows up to the count rounded up
+to four entries (entries past the count are zero), the lane table rows, one
+symbol map place for each coded symbol, and finally the tile's file number.
+It always takes all the global words that the header announces, also after
+an error.
+
+Supported maxima
+----------------
+
+A file outside these bounds is rejected with TABLE_ERROR. A slice table with
+no symbols is accepted, and any code read from it is invalid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Supported
+   * - endpoint count, selector count
+     - 1 to 1,024
+   * - table 0, endpoint prediction
+     - exactly 257 symbols (256 groups of four predictions, and the repeat
+       symbol 256)
+   * - table 1, endpoint delta
+     - at most the endpoint count
+   * - table 2, selector
+     - at most selector count + history size + 1 (selectors, history slots,
+       run symbol), so at most 1,089
+   * - table 3, run length
+     - at most 64
+   * - selector history size
+     - 1 to 64
+   * - code length
+     - at most 16
+   * - global and hybrid codebook flags
+     - both 0
+   * - codebook section tables
+     - color deltas at most 32 symbols, intensity at most 8, selector bytes
+       at most 256
+   * - slice size
+     - 1 to 1,024 blocks in each direction (4,096 texels)
+
+Canonical code
+--------------
+
+For a table with code lengths len[s] (0 for an unused symbol, else 1 to 16) let
+count[L] be the number of symbols of length L. Then, starting from code = 0,
+for L = 1 to 16
+
+- first_code[L] = code,
+- code = (code + count[L]) << 1.
+
+Ordered by (length, symbol value) the symbols get ranks 0 to n - 1, and
+first_rank[L] is the number of symbols shorter than L. A code is read from its
+most significant bit, which is the first bit of the stream.
+
+The decoder looks at a 16-bit window w of the next stream bits, the first at
+w[15]. With the 17-bit limits
+
+  limit[L] = (first_code[L] + count[L]) << (16 - L)
+
+the code length is the smallest L with w < limit[L], and the rank is
+first_rank[L] + (w >> (16 - L)) - first_code[L]. If no L matches (an
+incomplete or empty table) the code is invalid. Because the limits are in
+flops, the length and the next table are known without the map read, so the
+map read is pipelined behind the bit-pointer loop.
+
+Symbol map
+----------
+
+Each lane's map holds all four tables in canonical order, rank k of table t at
+place base_t + k.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Table
+     - Largest size
+     - Base
+     - Last place
+   * - 0 endpoint prediction
+     - 257
+     - 0
+     - 256
+   * - 1 endpoint delta
+     - 1,024
+     - 257
+     - 1,280
+   * - 2 selector
+     - 1,089
+     - 1,281
+     - 2,369
+   * - 3 run length
+     - 64
+     - 2,370
+     - 2,433
+
+The largest symbol value is 1,088, so a field is 11 bits and a 128-bit word
+holds eleven of them. The map is packed by columns. Place bits 7:0 select the
+word and bits 11:8 the field, which gives 11 x 256 = 2,816 places for the
+2,434 needed (86%) with no division in the address. The decoder adds a
+per-length offset, offset[L] = (base_t + first_rank[L] - first_code[L]) mod
+4,096, to w >> (16 - L) and takes the sum modulo 4,096 as the place. The macro
+has no write mask, so the lane loads its map by read-modify-write and the top
+spaces map writes to one tile at least 2 cycles apart. Loading the largest
+tables therefore takes at least 2 x 2,434 cycles for the maps, and the
+codebook rows add 512, about 5,400 cycles or 4.5 us.
+
+Slice decoding
+==============
+
+A lane decodes its slice as "Basis Universal ETC1S and UASTC formats", section
+"A slice", describes it, with the rules below. The reference model is the
+oracle where a question remains.
+
+Bits and counts
+---------------
+
+- A Huffman code is read from its most significant bit. A raw field of n bits
+  takes the next n stream bits, the first as its least significant bit.
+- Bits past the end of the slice's data read as zero.
+- The repeat count after the prediction repeat symbol and the run count after
+  the last run symbol are chunked variable-length codes, as the format's
+  reference transcoder reads them (``basisu_transcoder.cpp`` in Binomial's
+  Basis Universal), not the plain 4 and 7 bits of the format description.
+  VLC(k) reads chunks of k + 1 raw bits. The low k bits of a chunk are value
+  bits and bit k asks for another chunk. The first chunk holds the least
+  significant value bits. The repeat count uses VLC(4) and the run count
+  VLC(7).
+- The counters cover a whole slice: 512 x 512 = 262,144 groups for the repeat
+  count and 1,048,576 blocks for the run. The value of a count decides, not the
+  number of its chunks.
+
+Block order
+-----------
+
+Blocks are visited row by row from the top left, W x H blocks as the slice
+open gives them. For each block the stream holds, in this order:
+
+#. the prediction symbol from table 0, on an even row at an even column and
+   only when no repeat count is running, followed by the chunks of the repeat
+   count when the symbol is 256,
+#. the delta symbol from table 1, when the block's prediction is 3,
+#. the selector symbol from table 2, unless a run is running, followed by the
+   run symbol from table 3 when it is the run symbol, and by the chunks of the
+   run count when that is the escape symbol 63.
+
+Endpoint
+--------
+
+A prediction symbol p covers a 2 x 2 group. Its bits low to high give the
+2-bit predictions of the blocks (even row, even column), (even row, odd
+column), (odd row, even column) and (odd row, odd column). Predictions of
+blocks outside the slice (odd W or H) are ignored and raise no error.
+
+Symbol 256 repeats the previous prediction symbol (0 at the slice start) for
+this group and for R = VLC(4) + 3 - 1 further groups, which then read no
+symbol. Groups are counted in the order the even rows visit them, and a slice
+has ceil(W/2) x ceil(H/2) groups. The error is COUNT_OVERRUN when the groups
+covered (this one and R more) exceed the groups left in the slice, this one
+included.
+
+"Previous" below means the previous block in raster order, and its endpoint is
+0 at the slice start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Prediction
+     - Endpoint index
+     - Error
+   * - 0
+     - the left block's (the previous block's) index
+     - INVALID_PREDICTION in column 0
+   * - 1
+     - the index of the block above
+     - INVALID_PREDICTION in row 0
+   * - 2
+     - the index of the block above and to the left
+     - INVALID_PREDICTION in row 0 or column 0
+   * - 3
+     - (previous index + d) mod endpoint count, d from table 1
+     - INVALID_SYMBOL if d >= endpoint count
+
+Selector
+--------
+
+Let S be the selector count and N the history size. When a run is running the
+block takes history[0]. Otherwise the lane decodes s from table 2:
+
+- s < S: the selector is s, and s is added to the history.
+- S <= s < S + N: the selector is history[s - S]. If that position i is not 0,
+  entries i and i/2 (integer) are then swapped.
+- s = S + N: a run. The lane decodes r from table 3. The count is C = r + 3, or
+  VLC(7) + 3 when r = 63. This block and C - 1 further blocks take history[0].
+  The error is COUNT_OVERRUN when C exceeds the blocks left, this one included.
+- s > S + N: INVALID_SYMBOL.
+
+The history has N entries, all 0 at the start of a slice, and a rover that starts
+at N/2 (integer). An add writes at the rover and advances it, and past the
+last entry the rover returns to N/2, so the first half keeps the entries that
+history symbols have moved forward. A run length symbol above 63 cannot occur,
+because table 3 has at most 64 symbols.
+
+Slice end
+---------
+
+A slice ends when its last block is decoded and its marked last word has been
+taken, both. Words that arrive after the last block and before the marked last
+word are discarded in the lane, with their credits returned. A flat slice
+whose data fits in one word therefore still ends correctly. The lane then
+pulses ``lane_done`` and is free.
+
+Codebook fetch
+--------------
+
+Each block needs the endpoint and selector entries at the indices decoded
+above. A lane keeps the last endpoint and selector index it fetched, each with
+a valid bit. Both valid bits are cleared at reset and at each slice start, and
+a block whose index equals the valid stored one skips the bank. Without the
+valid bit the first block of a slice could reuse an entry of the previous
+file.
+
+Re-packing
+==========
+
+The builder writes endpoint entries that carry the ETC1S base color (R5, G5,
+B5), the intensity table and the BC1 extremes, and selector entries of sixteen
+2-bit selectors, texel i = 4y + x at bits 2i+1:2i.
+
+The ETC1 modifier table, by intensity 0 to 7, is {-8, -2, 2, 8}, {-17, -5, 5,
+17}, {-29, -9, 9, 29}, {-42, -13, 13, 42}, {-60, -18, 18, 60}, {-80, -24, 24,
+80}, {-106, -33, 33, 106} and {-183, -47, 47, 183}. Selector s picks entry s
+(rising order). Each 5-bit component expands to c8 = (c5 << 3) | (c5 >> 2).
+
+BC1
+---
+
+- hi = clamp(c8 + mod[3], 0, 255) and lo = clamp(c8 + mod[0], 0, 255) per
+  component.
+- color0 = 565(hi) and color1 = 565(lo), where 565 = {R8[7:3], G8[7:2],
+  B8[7:3]} with red at bits 15:11.
+- The block is eight bytes, little-endian: color0 in bytes 0 and 1, color1 in
+  bytes 2 and 3, and a 32-bit index word in bytes 4 to 7 with texel i at bits
+  2i+1:2i.
+- If color0 > color1 the index of selector s is 1, 3, 2, 0 for s = 0, 1, 2, 3.
+  If color0 == color1 all indices are 0.
+
+Because mod[3] > mod[0] and the clamp and the truncation keep order, hi >= lo
+holds in each component, so color0 >= color1 as a 16-bit number. The BC1
+block is therefore always in its four-color mode, except when the two colors
+are equal. Equal colors would select the three-color mode, in which index 3 is
+transparent black, so we write index 0 for all texels there. In fact the
+modifier gap of at least 16 keeps red5(hi) above red5(lo) for all base colors
+and tables, so equal extremes cannot arise from a codebook the builder accepts.
+The rule stays so that the re-packer cannot emit index 3.
+
+BC4
+---
+
+- a_hi = clamp(G8 + mod[3], 0, 255) and a_lo = clamp(G8 + mod[0], 0, 255),
+  from the green component.
+- Byte 0 is a_hi, byte 1 is a_lo, and bytes 2 to 7 hold the 48-bit index field
+  with texel i at bits 3i+2:3i.
+- If a_hi > a_lo the index of selector s is 1, 5, 4, 0 for s = 0, 1, 2, 3. If
+  they are equal all indices are 0.
+
+For the same reason a_hi > a_lo for all G8, since a_hi >= 8 and a_lo <= 247.
+The equal case is again defensive.
+
+Lines
+-----
+
+Block k of a slice (raster order, k = 0 to W x H - 1) goes to line (first line
+address + k / 8) at bytes 8(k mod 8) to 8(k mod 8) + 7. A lane writes a line
+once all its blocks are decoded, or at the slice end or an error, with a byte
+strobe for each block it holds. Lines of one lane leave in order, while lines
+of different lanes and tiles leave in any order.
+
+Throughput
+==========
+
+The peak is 24 lanes at one block in four cycles, 6 blocks (48 bytes) a cycle,
+which is 6,000 blocks per 1,000 cycles. Our goal for the workload run is at
+least 5,700 (95%).
+
+Lane
+----
+
+A group of four blocks has 16 cycles. The worst case without runs is an
+all-delta group, which needs 9 symbols: one prediction, four deltas and four
+selectors. The Huffman bit-pointer loop (length compare, pointer add, window
+select) closes in two cycles and resolves up to two symbols in each turn, with
+a second compare bank on the window shifted by the first length. Nine symbols
+then take five turns, 10 of the 16 cycles. With one symbol a turn and the map
+read inside the loop they would take 18 cycles, 4.5 cycles a block, which
+gives 24 x 1,000 / 4.5 = 5,333 blocks per 1,000 cycles, under the goal. No
+slice needs more than nine symbols per group in steady state, because runs and
+repeats only remove symbols.
+
+The next table is chosen from flops alone: the limits, four delta flags for
+each rank of table 0 (whether each block of the group uses a delta), and the
+ranks of the repeat, run and escape symbols.
+
+Crossbars
+---------
+
+Each codebook has a full crossbar from the lanes to its four banks, which are
+interleaved on index bits 1:0 (bank = index[1:0], address = index[9:2]). A
+request granted in cycle t has its data in the lane's register at the end of
+cycle t + 3 and in use from t + 4, exactly four cycles (crossbar register,
+bank read, return mux, lane register). Each bank grants one lane a cycle,
+round robin, so a lane loses at most ``LANES`` - 1 arbitrations in a row and
+waits at most 3 + 4 = 7 cycles from request to data. A lane makes at most one
+request per codebook per block, so four lanes bring one request a cycle to
+four banks. The last-index registers skip the bank for left predictions and
+selector runs, so conflicts are rare. The tile counts them for the workload.
+
+Output and stream
+-----------------
+
+A tile makes at most one block a cycle, one line in eight cycles, and a line
+takes four beats on its line port, so the port is at most half busy. Six tiles
+make at most 0.75 lines a cycle against one line a cycle at ``l2_wr``.
+
+The stream carries one 240-bit payload a cycle. At peak the six tiles consume
+6 b bits a cycle for b bits a block, so the stream keeps up with the peak for
+a mean of up to 40 bits a block. One lane can take a word every 4 cycles,
+60 bits a cycle, far more than it needs. Twelve FIFO words hold 2,880 bits,
+which at 32 bits a block is 90 blocks or 360 cycles of decoding.
+
+Errors
+======
+
+The dispatcher records stream errors as sticky bits in ``STREAM_ERR`` and
+drops what the error concerns, and the stream goes on. The classes are
+TOO_MANY_SLICES, UNKNOWN_TAG, BUSY_HEADER, NO_FILE, DUPLICATE_TAG,
+STRAY_GLOBAL, TABLE_ERROR and EMPTY_MASK, as given under Dispatcher.
+
+A lane error has one of four classes: INVALID_CODE (no code length matches),
+INVALID_PREDICTION, INVALID_SYMBOL and COUNT_OVERRUN, as given under Slice
+decoding. On an error the lane
+
+#. records the class for the ring,
+#. stops decoding,
+#. writes out its partly filled line with strobes for the blocks finished
+   before the failing block,
+#. drops the slice's remaining words up to the marked last word, returning
+   their credits,
+#. pulses ``lane_done`` and is free.
+
+The blocks of a failed slice are therefore written up to the failing block and
+not at all from it on. Lines finished earlier stay written, and the L2 keeps
+its old contents for the failing block and the blocks after it. A line with
+no finished block is not written. A bad slice does not stop the other lanes.
+
+Resets
+======
+
+Each partition synchronizes each of its resets locally, for assertion and
+release, in ``txc_reset_sync``. Stages 1 and 2 synchronize the pin. Stage 2
+drops the port readies, credits and valids, and stage 3, one cycle later,
+resets the logic. The logic uses synchronous resets only, because ASAP7's scan
+flops have none, so both clocks must run while their reset is asserted. A
+reset must stay asserted for at least 4 cycles of its own clock.
+
+Readies come from stage 2 rather than stage 1, because stage 1 can be
+metastable. They rise only after stage 3 has released, so no port accepts a
+transfer while the logic behind it is in reset. A transfer accepted before the
+cycle the ready drops is discarded by the reset.
+
+Core reset alone (``rst_n``)
+  ``stream_in_ready`` drops, ``l2_wr_valid`` and the tile ports' valids drop,
+  and the lanes, the dispatcher, the builder and the merger reset. Slices in
+  flight and lines not yet taken by the L2 are lost. Afterwards no tag is open,
+  no tile holds a file and the core registers (``TILE_ENABLE``, the error and
+  status registers) hold their reset values. The source must resend from a
+  file header. The ring keeps running, and a ring write that the reset
+  catches is lost.
+
+Ring reset alone (``ring_rst_n``)
+  Each ring stop resets its byte counter and registers, ``ring_out_valid``
+  drops, and packets on the ring are lost. Bytes on ``ring_in`` are ignored
+  until the ring logic has left reset. Core registers and all stream and L2
+  traffic are not affected.
+
+Each tile synchronizes both resets itself, so its release may differ from the
+top's by one cycle. The top sends nothing to a tile while its ``feed_ready``
+is low.
+
+Ring
+====
+
+Configuration and status travel on an 8-bit daisy-chained ring on
+``ring_clk`` (100 MHz, asynchronous to ``clk``). It enters at the top's stop,
+passes a stop in each tile and leaves through an output register. Each stop
+forwards the bytes with one cycle of delay and serves the packets addressed to
+it.
+
+All registers on the ring are in the core domain. A stop answers reads from a
+shadow copy of its registers that it refreshes continuously, and passes writes
+to the core domain through a four-phase handshake. We use four phases rather
+than a toggle so that a reset of either domain alone neither makes nor repeats
+a write. In test mode each stop's clock mux selects ``clk``, so a tile is one
+clock domain in shift and capture.
+
+.. list-table:: Stops and their registers
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Stop
+     - Partition
+     - Registers
+   * - 0
+     - top
+     - ID, STREAM_ERR, STREAM_ERR_CLEAR, TILE_ENABLE, STATUS, TILES_LOADED
+   * - t + 1
+     - tile t
+     - LANE_BUSY, FILE, ERR_SUMMARY, LANE_ERR per lane, MBIST, ERR_CLEAR,
+       CONFLICTS_LO, CONFLICTS_HI
+
+The packet format, the order of the stops, the timing of reads and writes,
+and the addresses, fields and reset values of the registers are in the
+interface specification, section Ring.
+
+Test
+====
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 36 30
+
+   * - Mode
+     - Pins
+     - Clocks
+     - Clock gates
+   * - ``func``
+     - ``test_mode`` 0, ``mbist_en`` 0
+     - ``clk`` 1.2 GHz, ``ring_clk`` 100 MHz
+     - all open
+   * - ``mbist``
+     - ``test_mode`` 0, ``mbist_en`` 1
+     - as ``func``
+     - all open
+   * - ``shift``
+     - ``test_mode`` 1, ``scan_en`` 1
+     - ``clk`` 600 MHz from the tester, each tile and the top at 150 MHz
+     - one phase in four
+   * - ``capture``
+     - ``test_mode`` 1, ``scan_en`` 0
+     - ``clk`` 150 MHz
+     - all open
+
+Scan and shift phases
+---------------------
+
+Scan uses SDFHx1 flops, swapped and stitched by script. Each chain stays
+inside one tile or inside the top and connects straight to the top-level
+``scan_in`` and ``scan_out`` ports. A tile has 32 chains and the top 16, so
+``scan_in`` and ``scan_out`` are 6 x 32 + 16 = 208 bits wide. A chain may hold
+600 flops. With 17,000 flops a tile a chain holds about 531, and with 9,000 at
+the top about 563.
+
+Shift is staggered in four phases, because the tester supply and the package
+limit the peak shift current to 35% of the scan flops on one edge. A 2-bit
+counter in the top's test control steps every ``clk`` cycle and opens one
+group of clock gates per count, so each group shifts at 150 MHz (6.667 ns) and
+the groups are 1.667 ns apart. The gates are ``u_tile_gate0`` to
+``u_tile_gate5`` and ``u_top_gate``, and their outputs are the generated
+clocks ``shift_ph0`` to ``shift_ph3`` in the shift constraints, so each path
+between phases is timed with its real offset.
+
+.. list-table:: Shift edge share (17,000 scan flops a tile, 9,000 at the top, 111,000 in all)
+   :header-rows: 1
+   :widths: 14 16 26 22 22
+
+   * - Count
+     - Clock
+     - Gates
+     - Scan flops
+     - Share of all
+   * - 0
+     - ``shift_ph0``
+     - tiles 0 and 3 (west)
+     - 34,000
+     - 30.6%
+   * - 1
+     - ``shift_ph1``
+     - tiles 1 and 4 (centre)
+     - 34,000
+     - 30.6%
+   * - 2
+     - ``shift_ph2``
+     - tiles 2 and 5 (east)
+     - 34,000
+     - 30.6%
+   * - 3
+     - ``shift_ph3``
+     - top
+     - 9,000
+     - 8.1%
+
+Two tiles of six carry less than a third of all scan flops whatever the tile
+and top counts are, so the share stays under 35% after the trial synthesis
+too.
+
+Memory BIST
+-----------
+
+While ``mbist_en`` is high each tile runs a March C- test over its 16 macros
+at ``clk``, one macro at a time or several together, and then holds
+``mbist_done``. ``mbist_fail`` is sticky until ``mbist_en`` falls. March C-
+takes 10 operations per address, 2,560 cycles a macro, so even 16 macros in
+turn finish in about 41,000 cycles. The interface specification bounds
+``mbist_done`` from that figure. The top reports all tiles done and any tile failed, and each tile
+keeps the index of its first failing macro for the ring.
+
+.. list-table:: Macro index
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Index
+     - Macro
+   * - 0 to 3
+     - endpoint banks 0 to 3
+   * - 4 to 7
+     - selector banks 0 to 3
+   * - 8 + l
+     - row buffer of lane l
+   * - 12 + l
+     - symbol map of lane l
+
+While ``mbist_en`` is high the top holds ``stream_in_ready`` low and sends
+nothing to the tiles. The test overwrites the macros, so afterwards no tile
+holds a file and the tables must be reloaded. Raising ``mbist_en`` with
+traffic in flight is not allowed. The source must first let all slices
+finish (``LANE_BUSY`` 0 in all tiles) and all lines reach the L2.
+
+Clocking
+========
+
+``clk`` enters at the southwest corner from the GPU clock spine. The L2 and
+the fabric hang on the same tree, so every sink must see at most 650 ps from
+the corner pin with at most 120 ps of skew, both with 5% OCV. We plan 600 ps
+nominal as the ceiling, which is 630 ps derated.
+
+.. list-table:: Insertion budget (nominal)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Segment
+     - Budget
+   * - corner pin to a tile clock pin, through the trunk, the branch and the
+       tile's clock gate
+     - 380 ps
+   * - tile clock pin to the sinks in the tile
+     - 210 ps
+   * - total (derated 620 ps, 30 ps under the limit)
+     - 590 ps
+
+Nominal skew is 30 ps between tile pins and 35 ps inside a tile, 65 ps in all,
+which leaves 55 ps of the 120 ps. We plan 45 ps of it for OCV on the branches
+below the common trunk and keep 10 ps in reserve. With early and late paths
+derated by 5% each, 45 ps covers 450 ps of path that two sinks do not share,
+so at least 590 - 450 = 140 ps must lie on the common trunk.
+
+We build our own trunk from the corner pin to the centre of the spine, with
+strong buffers on M6 and M7 under a double-width, double-spacing rule. The
+seven clock gates of the test control sit at its end, and a balanced tree
+branches from them to each tile's clock pin and to the top's registers.
+The east tiles' clock pins lie about 650 um from the corner in a straight line
+and about 830 um along the trunk, so most of their path is common with the
+other sinks. The top's registers are delayed to match the tiles' internal
+insertion. Our insertion and skew script reports the derated figures at SS
+and FF.
+
+``ring_clk`` enters on the south edge and drives a small separate tree. It is
+asynchronous to ``clk``, and all crossings go through ``txc_sync`` or the
+ring stops' handshakes.
+
+Floorplan
+=========
+
+The outline is 2:1 with the tiles in two rows of three about a horizontal
+spine. Tiles 0, 1 and 2 form the south row from west to east, and tiles 3, 4
+and 5 the north row, mirrored about the x axis (MX) so that the pins of all tiles
+face the spine. The ring then zigzags west to east through the columns, and
+each shift phase is one column. The dispatcher and the merger sit at the
+spine's west end next to their ports, and the table builder and the clock
+gates at its centre.
+
+Sizes
+-----
+
+The first numbers come from the budgets below, and the trial synthesis will
+replace them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Item
+     - Figure
+     - Derivation
+   * - macros per tile
+     - 12,640 um2
+     - 4 maps of 16.72 x 84 um, 4 endpoint banks and 4 row buffers of
+       16.72 x 42 um, 4 selector banks of 8.36 x 42 um
+   * - cells per tile
+     - 9,700 um2
+     - 17,000 SDFHx1 at 0.3645 um2 and 31,000 other cells at about
+       0.085 um2, plus 10% for the clock tree, hold and repair
+   * - tile core
+     - 35,400 um2
+     - (12,640 + 9,700) / 0.63 at 63% utilization, cells and macros over
+       the core
+   * - tile outline
+     - 242 x 146 um
+     - 126 um macro columns plus 20 um toward the pins give the height, the
+       area gives the width
+   * - spine
+     - 80 um
+     - set by routing (below), not by the top's 5,800 um2 of cells
+   * - die
+     - 766 x 383 um
+     - 3 x 242 + 2 x 12 um channels + 2 x 8 um edges across, 2 x 146 + 80 +
+       2 x 5.5 um edges up
+
+The spine carries about 1,400 signals along its busiest cut, west of the
+centre tiles: the shared feed bus (about 290), four tiles' line ports with
+their credits (about 740), and the ring, scan and control wires. It routes
+them on M4 and M6, which give 80 / 0.048 + 80 / 0.064 = 2,917 tracks over
+80 um. After about 14% for power straps and via stacks about 2,500 remain, so
+the cut is at 56%. A 60 um spine would be at 74%.
+
+Pins
+----
+
+- Fabric ports (``stream_in_*``, ``l2_wr_*``, 900 pins) on the west edge,
+  centred on the spine, on M2, M4 and M6. That is 300 per layer over 80 um,
+  one pin per 0.27 um.
+- Ring, reset, scan, test and MBIST pins (about 440) on the south edge.
+- ``clk`` at the southwest corner.
+- All tile pins (550 at ``LANES`` = 4) on the tile's spine edge, on M3, M4
+  and M5.
+
+Macros
+------
+
+Inside a tile the 16 macros stand in back-to-back column pairs. A macro has
+its pins on one long side, so one column of a pair is mirrored (MY) and both
+face outward toward the logic. A column is at most
+126 um tall. Each lane's map and row buffer stack into one column of 84 +
+42 = 126 um beside that lane's logic, lanes 0 and 1 as a pair at the west end
+and lanes 2 and 3 at the east end. The eight codebook banks stand in two pairs
+in the middle of the tile beside the crossbars, endpoint banks two to a
+column and selector banks two to a column (84 um). The crossbars cross the
+macros on M5 and M6.
+
+Power
+=====
+
+A tile's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins
+on M6. The top adds M7 straps over the tiles to reach those pins and an M8 and
+M9 mesh, fed from bumps at a 50 um pitch over the whole outline, alternating
+VDD and VSS. Sign-off takes the bump positions as the grid's sources. About
+14 bumps lie over each tile.
+
+The static drop must stay within 3% per rail at 1.25 times the power of the
+full-load decode run, and separately of the shift run. The drops of the two
+levels add, so we share the limit out. The top's mesh carries the current of
+all six tiles and of the spine logic, so it gets three quarters.
+
+.. list-table:: IR budget per rail
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - At 1.25 x load
+     - At the run's power
+     - Drop at the run's power
+   * - tile
+     - 0.75%
+     - 0.6%
+     - 3.8 mV
+   * - top
+     - 2.25%
+     - 1.8%
+     - 11.3 mV
+   * - total
+     - 3.0%
+     - 2.4%
+     - 15.1 mV
+
+For IR a 256x128 macro draws 3.0 mW, a 256x64 1.8 mW and a 256x32 1.1 mW when
+read every cycle, and 0.1 mW each in shift. A tile's macros then draw 4 x 3.0
++ 8 x 1.8 + 4 x 1.1 = 30.8 mW in the decode run and 1.6 mW in shift. The kit's
+fakeram views carry a clock-pin energy (about 3.3 mW each at
+1.2 GHz), which would be added to these figures, so the power runs use copies
+of the views with their power groups removed and their timing unchanged, made
+at build time.
+
+Port timing
+===========
+
+Port delays count from the mean clock arrival at our port registers, because
+the fabric's and the L2's flops hang on the same balanced tree. Referred to the
+ideal clock at the corner pin they would be off by the whole insertion delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Ports
+     - External delay
+     - Left for our side (setup uncertainty 25 ps)
+   * - ``stream_in_*``
+     - 375 ps
+     - 433 ps from pin to input register, or from output register to pin
+   * - ``l2_wr_*``
+     - 335 ps
+     - 473 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - 50% of 10 ns
+     - 5 ns
+   * - ``mbist_*``, ``scan_in``, ``scan_out``
+     - 50% of 0.833 ns
+     - 392 ps
+   * - tile ports
+     - 50% of 0.833 ns each side
+     - registered on both sides, until flat timing gives better figures
+
+Hold uncertainty is 10 ps.
+
+Status
+======
+
+- RTL freeze: not declared yet.
+- All figures in this document are plan estimates. The trial synthesis will
+  replace the cell, flop and area figures, and the outline follows from them.
