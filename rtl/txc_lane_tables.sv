@@ -1,0 +1,167 @@
+// Lane copy of the slice tables loaded by REG_WRITE, with the codes of the special symbols.
+module txc_lane_tables
+  import txc_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst,
+
+  input  logic                       reg_write_valid,
+  input  logic [7:0]                 reg_row,
+  input  logic [255:0]               reg_data,
+
+  output logic [3:0][15:0][16:0]     limit,          // [table][length - 1]
+  output logic [3:0][15:0][11:0]     offset,         // [table][length - 1]
+  output logic [256:0][1:0]          steering,       // {odd column, even column} of the even row
+  output logic [10:0]                endpoint_count,
+  output logic [10:0]                selector_count,
+  output logic [6:0]                 history_size,
+  output logic [2:0]                 special_valid,  // repeat, run, run escape
+  output logic [2:0][15:0]           special_code,   // code aligned to the top of the window
+  output logic [2:0][15:0]           special_mask,
+  output logic                       ready
+);
+
+  // REGISTER ROWS
+  // limit[L] is a multiple of 2^(16 - L), so only its top L + 1 bits are kept.
+  logic [3:0][15:0][16:0] limit_held;
+  logic [8:0]  repeat_rank;
+  logic [10:0] run_rank;
+  logic [6:0]  escape_rank;
+
+  always_ff @(posedge clk) begin
+    if (reg_write_valid) begin
+      for (int t = 0; t < 4; t++) begin
+        if (reg_row == ROW_LIMITS + 8'(2 * t)) begin
+          for (int l = 0; l < 8; l++) begin
+            limit_held[t][l] <= reg_data[24 * l +: 17];
+          end
+        end
+        if (reg_row == ROW_LIMITS + 8'(2 * t + 1)) begin
+          for (int l = 0; l < 8; l++) begin
+            limit_held[t][l + 8] <= reg_data[24 * l +: 17];
+          end
+        end
+        if (reg_row == ROW_OFFSETS + 8'(t)) begin
+          for (int l = 0; l < 16; l++) begin
+            offset[t][l] <= reg_data[12 * l +: 12];
+          end
+        end
+      end
+      if (reg_row == ROW_SCALARS) begin
+        endpoint_count <= reg_data[10:0];
+        selector_count <= reg_data[21:11];
+        history_size <= reg_data[28:22];
+        repeat_rank <= reg_data[37:29];
+        run_rank <= reg_data[48:38];
+        escape_rank <= reg_data[55:49];
+      end
+      for (int j = 0; j < 5; j++) begin
+        if (reg_row == ROW_STEERING + 8'(j)) begin
+          for (int i = 0; i < 60; i++) begin
+            if (60 * j + i <= 256) begin
+              steering[60 * j + i] <= reg_data[4 * i +: 2];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      for (int l = 0; l < 16; l++) begin
+        limit[t][l] = limit_held[t][l] & ~(17'h1FFFF >> (l + 2));
+      end
+    end
+  end
+
+  // SPECIAL SYMBOL SEARCH
+  // The repeat, run and escape symbols are recognised in the loop by their code. After
+  // each load every length of each of them is tried in turn: code = place - offset[L] is
+  // the symbol's code when, aligned to the top of the window, it lies in
+  // [limit[L-1], limit[L]).
+  logic [1:0]  search_special;    // 0 repeat, 1 run, 2 escape
+  logic [3:0]  search_length;     // length - 1
+  logic        search_active;
+  logic [1:0]  search_table;
+  logic [11:0] search_place;
+  logic [1:0]  check_special;
+  logic [4:0]  check_length;
+  logic        check_active;
+  logic [11:0] check_code;
+  logic [16:0] check_low;
+  logic [16:0] check_high;
+  logic [16:0] aligned;
+  logic        fits;
+  logic [2:0][4:0] special_length;
+
+  always_comb begin
+    case (search_special)
+      2'd0: begin
+        search_table = 2'd0;
+        search_place = 12'(MAP_BASE_PREDICTION) + {3'd0, repeat_rank};
+      end
+      2'd1: begin
+        search_table = 2'd2;
+        search_place = 12'(MAP_BASE_SELECTOR) + {1'b0, run_rank};
+      end
+      default: begin
+        search_table = 2'd3;
+        search_place = 12'(MAP_BASE_RUN) + {5'd0, escape_rank};
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || reg_write_valid) begin
+      search_special <= 2'd0;
+      search_length <= 4'd0;
+      search_active <= 1'b1;
+    end else if (search_active) begin
+      search_length <= search_length + 4'd1;
+      if (search_length == 4'd15) begin
+        search_special <= search_special + 2'd1;
+        search_active <= search_special != 2'd2;
+      end
+    end
+  end
+
+  // Stage one selects the table entries for the length under test.
+  always_ff @(posedge clk) begin
+    check_active <= search_active && !reg_write_valid && !rst;
+    check_special <= search_special;
+    check_length <= {1'b0, search_length} + 5'd1;
+    check_code <= search_place - offset[search_table][search_length];
+    check_high <= limit[search_table][search_length];
+    if (search_length == 4'd0) begin
+      check_low <= 17'd0;
+    end else begin
+      check_low <= limit[search_table][search_length - 4'd1];
+    end
+  end
+
+  // Stage two tests the aligned code against the interval of that length.
+  assign aligned = {5'd0, check_code} << (5'd16 - check_length);
+  assign fits = ({5'd0, check_code} >> check_length) == 17'd0
+                && aligned >= check_low
+                && aligned < check_high;
+
+  always_ff @(posedge clk) begin
+    if (rst || reg_write_valid) begin
+      special_valid <= '0;
+    end else if (check_active && fits) begin
+      special_valid[check_special] <= 1'b1;
+      special_code[check_special] <= aligned[15:0];
+      special_length[check_special] <= check_length;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      special_mask[k] = ~(16'hFFFF >> special_length[k]);
+    end
+  end
+
+  assign ready = !search_active && !check_active;
+
+endmodule

@@ -1,0 +1,315 @@
+// Block record queue whose Huffman places are resolved through the lane's symbol map.
+module txc_symbol_lookup
+  import txc_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    slice_start,
+  input  logic                    halt,
+
+  input  logic [3:0][15:0][11:0]  offset,
+
+  // records from the decoder
+  input  logic                    push,
+  input  logic                    push_pred_new,
+  input  logic                    push_pred_repeat,
+  input  logic [8:0]              push_pred_rank,
+  input  logic                    push_delta,
+  input  logic [3:0]              push_delta_length,
+  input  logic [11:0]             push_delta_code,
+  input  logic [1:0]              push_sel_kind,
+  input  logic [3:0]              push_sel_length,
+  input  logic [11:0]             push_sel_code,
+  input  logic [30:0]             push_info,           // fields passed through unchanged
+  output logic [1:0]              free,
+
+  // resolved record at the head
+  output logic                    head_valid,
+  output logic                    head_pred_new,
+  output logic                    head_pred_repeat,
+  output logic [7:0]              head_pred_symbol,
+  output logic [10:0]             head_delta_symbol,
+  output logic [1:0]              head_sel_kind,
+  output logic [10:0]             head_sel_symbol,
+  output logic [30:0]             head_info,
+  input  logic                    head_pop,
+
+  output logic                    run_value_valid,
+  output logic [5:0]              run_value,
+  output logic                    loading,             // map writes still in progress
+
+  // map loading
+  input  logic                    map_write_valid,
+  input  logic [11:0]             map_place,
+  input  logic [10:0]             map_symbol,
+
+  output logic                    map_ce,
+  output logic                    map_we,
+  output logic [7:0]              map_addr,
+  output logic [127:0]            map_wdata,
+  input  logic [127:0]            map_rdata
+);
+
+  localparam int DEPTH = 3;
+  localparam logic [1:0] KIND_NONE = 2'd0;
+  localparam logic [1:0] KIND_RUN = 2'd2;
+
+  localparam int FIELD_PRED = 0;
+  localparam int FIELD_DELTA = 1;
+  localparam int FIELD_SEL = 2;
+
+  function automatic logic [1:0] next_entry(input logic [1:0] entry);
+    next_entry = (entry == 2'(DEPTH - 1)) ? 2'd0 : entry + 2'd1;
+  endfunction
+
+  function automatic logic [10:0] map_field(input logic [127:0] word, input logic [3:0] field);
+    map_field = 11'd0;
+    for (int f = 0; f < 11; f++) begin
+      if (field == 4'(f)) begin
+        map_field = word[11 * f +: 11];
+      end
+    end
+  endfunction
+
+  // RECORD ENTRIES
+  // Each lookup field holds the code of its symbol until the map returns the symbol.
+  logic [DEPTH-1:0]           entry_pred_new;
+  logic [DEPTH-1:0]           entry_pred_repeat;
+  logic [DEPTH-1:0][1:0]      entry_sel_kind;
+  logic [DEPTH-1:0][2:0][3:0] entry_length;
+  logic [DEPTH-1:0][2:0][11:0] entry_word;
+  logic [DEPTH-1:0][2:0]      entry_need;
+  logic [DEPTH-1:0][2:0]      entry_done;
+  logic [DEPTH-1:0][30:0]     entry_info;
+
+  logic [1:0] write_entry;
+  logic [1:0] read_entry;
+  logic [1:0] issue_entry;
+  logic [1:0] count;
+  logic [1:0] issued_count;      // entries whose lookups have all been issued
+
+  // LOOKUP PIPELINE
+  logic        place_valid;
+  logic [11:0] place;
+  logic [1:0]  place_entry;
+  logic [1:0]  place_field;
+  logic        place_run;
+  logic        read_valid;
+  logic [3:0]  read_field;
+  logic [1:0]  read_entry_tag;
+  logic [1:0]  read_field_tag;
+  logic        read_run;
+  logic [10:0] returned;
+
+  logic [2:0]  pending;          // lookups of the issue entry not yet issued
+  logic [2:0]  issued;
+  logic        issue_now;
+  logic [1:0]  issue_field;
+  logic [1:0]  issue_table;
+
+  always_comb begin
+    pending = entry_need[issue_entry] & ~issued;
+    issue_now = issued_count != count && pending != 3'd0 && !halt;
+    if (pending[FIELD_PRED]) begin
+      issue_field = 2'(FIELD_PRED);
+    end else if (pending[FIELD_DELTA]) begin
+      issue_field = 2'(FIELD_DELTA);
+    end else begin
+      issue_field = 2'(FIELD_SEL);
+    end
+    if (issue_field == 2'(FIELD_DELTA)) begin
+      issue_table = 2'd1;
+    end else if (entry_sel_kind[issue_entry] == KIND_RUN) begin
+      issue_table = 2'd3;
+    end else begin
+      issue_table = 2'd2;
+    end
+  end
+
+  assign returned = map_field(map_rdata, read_field);
+
+  always_ff @(posedge clk) begin
+    if (rst || slice_start || halt) begin
+      write_entry <= 2'd0;
+      read_entry <= 2'd0;
+      issue_entry <= 2'd0;
+      count <= 2'd0;
+      issued_count <= 2'd0;
+      issued <= 3'd0;
+      place_valid <= 1'b0;
+      read_valid <= 1'b0;
+      run_value_valid <= 1'b0;
+    end else begin
+      // push
+      if (push) begin
+        entry_pred_new[write_entry] <= push_pred_new;
+        entry_pred_repeat[write_entry] <= push_pred_repeat;
+        entry_sel_kind[write_entry] <= push_sel_kind;
+        entry_length[write_entry][FIELD_PRED] <= 4'd0;
+        entry_length[write_entry][FIELD_DELTA] <= push_delta_length;
+        entry_length[write_entry][FIELD_SEL] <= push_sel_length;
+        entry_word[write_entry][FIELD_PRED] <= {3'd0, push_pred_rank};
+        entry_word[write_entry][FIELD_DELTA] <= push_delta_code;
+        entry_word[write_entry][FIELD_SEL] <= push_sel_code;
+        entry_need[write_entry] <= {push_sel_kind != KIND_NONE, push_delta, push_pred_new};
+        entry_done[write_entry] <= 3'd0;
+        entry_info[write_entry] <= push_info;
+        write_entry <= next_entry(write_entry);
+      end
+
+      // issue: place of the symbol
+      place_valid <= issue_now;
+      if (issue_now) begin
+        if (issue_field == 2'(FIELD_PRED)) begin
+          place <= entry_word[issue_entry][FIELD_PRED];
+        end else begin
+          place <= offset[issue_table][entry_length[issue_entry][issue_field]]
+                   + entry_word[issue_entry][issue_field];
+        end
+        place_entry <= issue_entry;
+        place_field <= issue_field;
+        place_run <= issue_field == 2'(FIELD_SEL) && issue_table == 2'd3;
+      end
+      if (issue_now && (pending & ~(3'd1 << issue_field)) == 3'd0) begin
+        issued <= 3'd0;
+        issue_entry <= next_entry(issue_entry);
+      end else if (issue_now) begin
+        issued <= issued | (3'd1 << issue_field);
+      end
+      if (issued_count != count && entry_need[issue_entry] == 3'd0) begin
+        issue_entry <= next_entry(issue_entry);
+      end
+
+      // map read
+      read_valid <= place_valid;
+      read_field <= place[11:8];
+      read_entry_tag <= place_entry;
+      read_field_tag <= place_field;
+      read_run <= place_run;
+
+      // returned symbol
+      run_value_valid <= 1'b0;
+      if (read_valid) begin
+        entry_word[read_entry_tag][read_field_tag] <= {1'b0, returned};
+        entry_done[read_entry_tag][read_field_tag] <= 1'b1;
+        if (read_run) begin
+          run_value_valid <= 1'b1;
+          run_value <= returned[5:0];
+        end
+      end
+
+      // pop
+      if (head_pop) begin
+        read_entry <= next_entry(read_entry);
+      end
+      count <= count + 2'(push) - 2'(head_pop);
+      issued_count <= issued_count
+                      + 2'((issue_now && (pending & ~(3'd1 << issue_field)) == 3'd0)
+                           || (issued_count != count && entry_need[issue_entry] == 3'd0))
+                      - 2'(head_pop);
+    end
+  end
+
+  assign free = 2'(DEPTH) - count;
+
+  // HEAD
+  assign head_valid = count != 2'd0 && issued_count != 2'd0
+                      && (entry_done[read_entry] & entry_need[read_entry]) == entry_need[read_entry];
+  assign head_pred_new = entry_pred_new[read_entry];
+  assign head_pred_repeat = entry_pred_repeat[read_entry];
+  assign head_pred_symbol = entry_word[read_entry][FIELD_PRED][7:0];
+  assign head_delta_symbol = entry_word[read_entry][FIELD_DELTA][10:0];
+  assign head_sel_kind = entry_sel_kind[read_entry];
+  assign head_sel_symbol = entry_word[read_entry][FIELD_SEL][10:0];
+  assign head_info = entry_info[read_entry];
+
+  // MAP LOADING
+  // Read-modify-write of one 11-bit field. Writes take the port first; a read that
+  // passed a write to the same word takes the merged word of that write instead.
+  logic [1:0][22:0] load_queue;
+  logic [1:0]       load_count;
+  logic             load_read;
+  logic             load_read_valid;
+  logic [11:0]      load_read_place;
+  logic [10:0]      load_read_symbol;
+  logic             merge_valid;
+  logic [11:0]      merge_place;
+  logic [10:0]      merge_symbol;
+  logic [127:0]     merge_data;
+  logic [127:0]     merged;
+
+  always_comb begin
+    merged = merge_data;
+    for (int f = 0; f < 11; f++) begin
+      if (merge_place[11:8] == 4'(f)) begin
+        merged[11 * f +: 11] = merge_symbol;
+      end
+    end
+  end
+
+  assign load_read = load_count != 2'd0 && !merge_valid;
+  assign loading = load_count != 2'd0 || load_read_valid || merge_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_count <= 2'd0;
+      load_read_valid <= 1'b0;
+      merge_valid <= 1'b0;
+    end else begin
+      if (load_read) begin
+        load_queue[0] <= load_queue[1];
+      end
+      if (map_write_valid) begin
+        if (load_count == 2'd0 || (load_count == 2'd1 && load_read)) begin
+          load_queue[0] <= {map_place, map_symbol};
+        end else begin
+          load_queue[1] <= {map_place, map_symbol};
+        end
+      end
+      load_count <= load_count + 2'(map_write_valid) - 2'(load_read);
+
+      load_read_valid <= load_read;
+      load_read_place <= load_queue[0][22:11];
+      load_read_symbol <= load_queue[0][10:0];
+
+      merge_valid <= load_read_valid;
+      if (load_read_valid) begin
+        merge_place <= load_read_place;
+        merge_symbol <= load_read_symbol;
+        if (merge_valid && merge_place[7:0] == load_read_place[7:0]) begin
+          merge_data <= merged;
+        end else begin
+          merge_data <= map_rdata;
+        end
+      end
+    end
+  end
+
+  // MAP PORT
+  always_comb begin
+    if (merge_valid) begin
+      map_ce = 1'b1;
+      map_we = 1'b1;
+      map_addr = merge_place[7:0];
+    end else if (load_read) begin
+      map_ce = 1'b1;
+      map_we = 1'b0;
+      map_addr = load_queue[0][18:11];
+    end else begin
+      map_ce = place_valid;
+      map_we = 1'b0;
+      map_addr = place[7:0];
+    end
+  end
+
+  assign map_wdata = merged;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      load_overflow: assert (!(map_write_valid && load_count == 2'd2 && !load_read));
+      record_overflow: assert (!(push && count == 2'(DEPTH) && !head_pop));
+    end
+  end
+
+endmodule
