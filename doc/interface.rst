@@ -864,5 +864,9 @@ Modes and resets
      - Packets on the ring are lost and ``ring_out_valid`` is low while the
        ring logic is in reset. A write already acknowledged is performed at
        most once. Bytes sampled from the fifth rising edge of ``ring_clk``
-       after ``ring_rst_n`` rises are served. Stream, feed and L2 traffic go
-       on unaffected.
+       after ``ring_rst_n`` rises are forwarded. Until a stop holds a shadow
+       copy taken after the reset it refuses reads (no acknowledge, data byte
+       unchanged), because an older copy could be stale by any time, and it
+       may refuse writes while its write handshake settles. Every access is
+       served from the 16th rising edge of ``ring_clk`` after ``ring_rst_n``
+       rises. Stream, feed and L2 traffic go on unaffected.

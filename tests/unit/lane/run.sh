@@ -15,14 +15,17 @@ verilator --binary --timing --assert -j 8 -Wno-fatal -Wno-INITIALDLY --top-modul
   > "$OUT/build.log" 2>&1 || { tail -30 "$OUT/build.log"; exit 1; }
 
 # RUNS
-# The plain run also holds slices of 16 blocks and wider to one block in four cycles.
+# The plain run also holds slices of 16 blocks and wider to one block in four cycles. The
+# starved run leaves the input FIFO empty for up to 600 cycles between words, as a lane sees
+# while the stream is held for another tile's table load.
 status=0
 for vectors in "$OUT"/vectors/*.txt; do
   name=$(basename "$vectors" .txt)
-  for setting in plain stalled; do
+  for setting in plain stalled starved; do
     case $setting in
       plain) options="+max_cpb_x100=400" ;;
       stalled) options="+line_stall=40 +grant_loss=40 +word_gap=12 +seed=$SEED" ;;
+      starved) options="+word_gap=600 +seed=$SEED" ;;
     esac
     if "$OUT/obj/lane_tb" +vectors="$vectors" $options > "$OUT/run_${name}_$setting.log" 2>&1; then
       echo "PASS $name $setting"

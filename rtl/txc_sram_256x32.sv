@@ -1,0 +1,58 @@
+// Selector bank SRAM of 256 words by 32 bits with its BIST collar.
+module txc_sram_256x32 (
+  input  logic           clk,
+
+  // FUNCTIONAL PORT
+  input  logic           ce,
+  input  logic           we,
+  input  logic [7:0]     addr,
+  input  logic [31:0]    wdata,
+  output logic [31:0]    rdata,
+
+  // BIST PORT
+  input  logic           bist_mode,
+  input  logic           bist_ce,
+  input  logic           bist_we,
+  input  logic [7:0]     bist_addr,
+  input  logic [31:0]    bist_wdata,
+  output logic [31:0]    bist_rdata
+);
+
+  logic           bist_mode_q;
+  logic           bist_ce_q;
+  logic           bist_we_q;
+  logic [7:0]     bist_addr_q;
+  logic [31:0]    bist_wdata_q;
+  logic           macro_ce;
+  logic           macro_we;
+  logic [7:0]     macro_addr;
+  logic [31:0]    macro_wdata;
+
+  // COLLAR REGISTERS
+  always_ff @(posedge clk) begin
+    bist_mode_q <= bist_mode;
+    bist_ce_q <= bist_ce;
+    bist_we_q <= bist_we;
+    bist_addr_q <= bist_addr;
+    bist_wdata_q <= bist_wdata;
+  end
+
+  // INPUT MUX
+  assign macro_ce = bist_mode_q ? bist_ce_q : ce;
+  assign macro_we = bist_mode_q ? bist_we_q : we;
+  assign macro_addr = bist_mode_q ? bist_addr_q : addr;
+  assign macro_wdata = bist_mode_q ? bist_wdata_q : wdata;
+
+  // MACRO
+  fakeram7_256x32 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (rdata)
+  );
+
+  assign bist_rdata = rdata;
+
+endmodule
