@@ -1,0 +1,126 @@
+// Canonical code limits and place offsets from the code length counts of one table.
+module txc_builder_code_builder (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             cancel,
+
+  input  logic             clear,
+  input  logic             add_valid,
+  input  logic [4:0]       add_length,        // 0 is not counted
+  input  logic [10:0]      add_amount,
+
+  input  logic             build,
+  input  logic [11:0]      base,
+  output logic             ready,
+
+  output logic [151:0]     limits,            // limit[L] >> (16 - L), L+1 bits from (L-1)(L+2)/2
+  output logic [16*12-1:0] offsets,           // place offset[L] at bits 12(L-1)+11 : 12(L-1)
+  output logic [15:0]      used_lengths,      // bit L-1: some symbol has length L
+  output logic [10:0]      used_count,
+  output logic             oversubscribed
+);
+
+  // COUNTS
+  // Additions are registered and applied a cycle later, which the callers allow for before
+  // they start a build.
+  logic [10:0] counts [16];
+  logic        add_held;
+  logic [3:0]  add_index;
+  logic [10:0] amount_held;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      add_held <= 1'b0;
+      add_index <= '0;
+      amount_held <= '0;
+    end else begin
+      add_held <= add_valid && add_length != 5'd0;
+      add_index <= 4'(add_length - 5'd1);
+      amount_held <= add_amount;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      for (int i = 0; i < 16; i++) begin
+        counts[i] <= '0;
+      end
+    end else if (add_held) begin
+      counts[add_index] <= counts[add_index] + amount_held;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      used_lengths[i] = counts[i] != 11'd0;
+    end
+  end
+
+  // STEP PER LENGTH
+  // One length per cycle. Limits are kept without their trailing zero bits, and offsets shift
+  // in from the top so that length 1 lands at the bottom after sixteen steps.
+  logic        running;
+  logic [3:0]  step;                    // length minus one
+  logic [17:0] code;
+  logic [10:0] rank;
+  logic [11:0] base_held;
+  logic [10:0] count_now;
+  logic [17:0] code_end;
+  logic [11:0] offset_now;
+  logic        over_now;
+
+  assign count_now = counts[step];
+  assign code_end = code + {7'd0, count_now};
+  assign offset_now = base_held + {1'b0, rank} - code[11:0];
+  assign over_now = code_end > (18'd2 << step);
+  assign ready = !running;
+
+  always_ff @(posedge clk) begin
+    if (rst || cancel) begin
+      running <= 1'b0;
+      step <= '0;
+      code <= '0;
+      rank <= '0;
+      base_held <= '0;
+      offsets <= '0;
+      used_count <= '0;
+      oversubscribed <= 1'b0;
+    end else if (build && !running) begin
+      running <= 1'b1;
+      step <= '0;
+      code <= '0;
+      rank <= '0;
+      base_held <= base;
+      oversubscribed <= 1'b0;
+    end else if (running) begin
+      offsets <= {offset_now, offsets[16*12-1:12]};
+      code <= code_end << 1;
+      rank <= rank + count_now;
+      if (over_now) begin
+        oversubscribed <= 1'b1;
+      end
+      step <= step + 4'd1;
+      if (step == 4'd15) begin
+        running <= 1'b0;
+        used_count <= rank + count_now;
+      end
+    end
+  end
+
+  // LIMIT REGISTERS
+  for (genvar l = 1; l <= 16; l++) begin : g_limit
+    localparam int POSITION = (l - 1) * (l + 2) / 2;
+    logic [l:0] limit;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        limit <= '0;
+      end else if (running && step == 4'(l - 1)) begin
+        limit <= code_end[l:0];
+      end
+    end
+
+    assign limits[POSITION +: l + 1] = limit;
+  end
+
+endmodule
