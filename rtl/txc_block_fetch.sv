@@ -203,10 +203,25 @@ module txc_block_fetch (
   assign {write_slot, write_last, write_flush} = delay_info[3];
 
   // CROSSBAR LATENCY
+  // The grant histories feed only the assertions, so synthesis removes them. An unknown reset
+  // counts as asserted, so that a four-state start fires nothing.
+  logic [2:0] ep_granted_history;    // bit k: granted k + 1 cycles ago
+  logic [2:0] sel_granted_history;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ep_granted_history <= '0;
+      sel_granted_history <= '0;
+    end else begin
+      ep_granted_history <= {ep_granted_history[1:0], ep_req_valid && ep_req_grant};
+      sel_granted_history <= {sel_granted_history[1:0], sel_req_valid && sel_req_grant};
+    end
+  end
+
   // A response comes exactly in the third cycle after its grant and never otherwise.
-  ep_response_latency: assert property (@(posedge clk) disable iff (rst)
-    ep_rsp_valid == $past(ep_req_valid && ep_req_grant, 3));
-  sel_response_latency: assert property (@(posedge clk) disable iff (rst)
-    sel_rsp_valid == $past(sel_req_valid && sel_req_grant, 3));
+  ep_response_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    ep_rsp_valid == ep_granted_history[2]);
+  sel_response_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    sel_rsp_valid == sel_granted_history[2]);
 
 endmodule

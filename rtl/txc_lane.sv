@@ -296,7 +296,7 @@ module txc_lane
     .rst                (rst),
     .slice_start        (slice_start),
     .halt               (halt),
-    .offset             (offset),
+    .offset             (offset[3:1]),
     .push               (record_valid),
     .push_pred_new      (record_pred_new),
     .push_pred_repeat   (record_pred_repeat),

@@ -21,9 +21,23 @@ module txc_lane_tables
   output logic                       ready
 );
 
+  // LIMITS
+  // limit[L] is a multiple of 2^(16 - L), so only its top L + 1 bits are held.
+  for (genvar t = 0; t < 4; t++) begin : g_table
+    for (genvar l = 0; l < 16; l++) begin : g_length
+      logic [l+1:0] limit_top;
+
+      always_ff @(posedge clk) begin
+        if (reg_write_valid && reg_row == ROW_LIMITS + 8'(2 * t + l / 8)) begin
+          limit_top <= reg_data[24 * (l % 8) + 16 -: l + 2];
+        end
+      end
+
+      assign limit[t][l] = 17'(limit_top) << (15 - l);
+    end
+  end
+
   // REGISTER ROWS
-  // limit[L] is a multiple of 2^(16 - L), so only its top L + 1 bits are kept.
-  logic [3:0][15:0][16:0] limit_held;
   logic [8:0]  repeat_rank;
   logic [10:0] run_rank;
   logic [6:0]  escape_rank;
@@ -31,16 +45,6 @@ module txc_lane_tables
   always_ff @(posedge clk) begin
     if (reg_write_valid) begin
       for (int t = 0; t < 4; t++) begin
-        if (reg_row == ROW_LIMITS + 8'(2 * t)) begin
-          for (int l = 0; l < 8; l++) begin
-            limit_held[t][l] <= reg_data[24 * l +: 17];
-          end
-        end
-        if (reg_row == ROW_LIMITS + 8'(2 * t + 1)) begin
-          for (int l = 0; l < 8; l++) begin
-            limit_held[t][l + 8] <= reg_data[24 * l +: 17];
-          end
-        end
         if (reg_row == ROW_OFFSETS + 8'(t)) begin
           for (int l = 0; l < 16; l++) begin
             offset[t][l] <= reg_data[12 * l +: 12];
@@ -67,14 +71,6 @@ module txc_lane_tables
     end
   end
 
-  always_comb begin
-    for (int t = 0; t < 4; t++) begin
-      for (int l = 0; l < 16; l++) begin
-        limit[t][l] = limit_held[t][l] & ~(17'h1FFFF >> (l + 2));
-      end
-    end
-  end
-
   // SPECIAL SYMBOL SEARCH
   // The repeat, run and escape symbols are recognised in the loop by their code. After
   // each load every length of each of them is tried in turn: code = place - offset[L] is
@@ -83,8 +79,9 @@ module txc_lane_tables
   logic [1:0]  search_special;    // 0 repeat, 1 run, 2 escape
   logic [3:0]  search_length;     // length - 1
   logic        search_active;
-  logic [1:0]  search_table;
   logic [11:0] search_place;
+  logic [11:0] search_offset;
+  logic [16:0] search_limit;
   logic [1:0]  check_special;
   logic [4:0]  check_length;
   logic        check_active;
@@ -95,19 +92,23 @@ module txc_lane_tables
   logic        fits;
   logic [2:0][4:0] special_length;
 
+  // Only tables 0, 2 and 3 are searched, so table 1 stays out of the entry mux.
   always_comb begin
     case (search_special)
       2'd0: begin
-        search_table = 2'd0;
         search_place = 12'(MAP_BASE_PREDICTION) + {3'd0, repeat_rank};
+        search_offset = offset[0][search_length];
+        search_limit = limit[0][search_length];
       end
       2'd1: begin
-        search_table = 2'd2;
         search_place = 12'(MAP_BASE_SELECTOR) + {1'b0, run_rank};
+        search_offset = offset[2][search_length];
+        search_limit = limit[2][search_length];
       end
       default: begin
-        search_table = 2'd3;
         search_place = 12'(MAP_BASE_RUN) + {5'd0, escape_rank};
+        search_offset = offset[3][search_length];
+        search_limit = limit[3][search_length];
       end
     endcase
   end
@@ -126,17 +127,18 @@ module txc_lane_tables
     end
   end
 
-  // Stage one selects the table entries for the length under test.
+  // Stage one selects the table entries for the length under test. The lengths of a symbol
+  // are tried in consecutive cycles, so the lower bound is the previous upper bound.
   always_ff @(posedge clk) begin
     check_active <= search_active && !reg_write_valid && !rst;
     check_special <= search_special;
     check_length <= {1'b0, search_length} + 5'd1;
-    check_code <= search_place - offset[search_table][search_length];
-    check_high <= limit[search_table][search_length];
+    check_code <= search_place - search_offset;
+    check_high <= search_limit;
     if (search_length == 4'd0) begin
       check_low <= 17'd0;
     end else begin
-      check_low <= limit[search_table][search_length - 4'd1];
+      check_low <= check_high;
     end
   end
 

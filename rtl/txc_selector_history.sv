@@ -16,15 +16,33 @@ module txc_selector_history (
 
   logic [63:0][9:0] entry;
   logic [5:0]       rover;
-  logic [5:0]       half_index;
   logic [5:0]       rover_next;
+  logic [5:0]       half_index;
+  logic             swap;
+  logic [9:0]       shared_value;    // new selector, or the entry at the half index
+  logic [63:0]      write_enable;
+  logic [63:0]      take_read;       // the entry is the half index of a swap
 
   assign read_value = entry[read_index];
   assign first_value = entry[0];
+
+  // WRITE SELECTION
+  // An add writes the new selector at the rover. A swap writes the entry at the half index into
+  // the read index and the read entry into the half index. Add and swap never come together,
+  // so one shared value serves the add and the read index, and every entry needs one mux.
   assign half_index = read_index >> 1;
+  assign swap = use_entry && read_index != 6'd0;
+  assign shared_value = add ? add_value : entry[half_index];
   assign rover_next = (7'(rover) + 7'd1 == history_size) ? 6'(history_size >> 1) : rover + 6'd1;
 
-  // An entry takes a new selector at the rover, or its half-index neighbour in a swap.
+  always_comb begin
+    for (int j = 0; j < 64; j++) begin
+      take_read[j] = swap && half_index == 6'(j);
+      write_enable[j] = (add && rover == 6'(j)) || (swap && read_index == 6'(j)) || take_read[j];
+    end
+  end
+
+  // ENTRIES AND ROVER
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       entry <= '0;
@@ -34,14 +52,17 @@ module txc_selector_history (
         rover <= rover_next;
       end
       for (int j = 0; j < 64; j++) begin
-        if (add && rover == 6'(j)) begin
-          entry[j] <= add_value;
-        end else if (use_entry && read_index != 6'd0 && read_index == 6'(j)) begin
-          entry[j] <= entry[j / 2];
-        end else if (use_entry && read_index != 6'd0 && half_index == 6'(j)) begin
-          entry[j] <= read_value;
+        if (write_enable[j]) begin
+          entry[j] <= take_read[j] ? read_value : shared_value;
         end
       end
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      add_and_use: assert (!(add && use_entry));
     end
   end
 

@@ -14,7 +14,7 @@ module txc_sram_256x32 (
   input  logic           bist_ce,
   input  logic           bist_we,
   input  logic [7:0]     bist_addr,
-  input  logic [31:0]    bist_wdata,
+  input  logic           bist_wdata_bit,  // value of every bit of a BIST write
   output logic [31:0]    bist_rdata
 );
 
@@ -22,7 +22,7 @@ module txc_sram_256x32 (
   logic           bist_ce_q;
   logic           bist_we_q;
   logic [7:0]     bist_addr_q;
-  logic [31:0]    bist_wdata_q;
+  logic           bist_wdata_bit_q;
   logic           macro_ce;
   logic           macro_we;
   logic [7:0]     macro_addr;
@@ -34,14 +34,14 @@ module txc_sram_256x32 (
     bist_ce_q <= bist_ce;
     bist_we_q <= bist_we;
     bist_addr_q <= bist_addr;
-    bist_wdata_q <= bist_wdata;
+    bist_wdata_bit_q <= bist_wdata_bit;
   end
 
   // INPUT MUX
   assign macro_ce = bist_mode_q ? bist_ce_q : ce;
   assign macro_we = bist_mode_q ? bist_we_q : we;
   assign macro_addr = bist_mode_q ? bist_addr_q : addr;
-  assign macro_wdata = bist_mode_q ? bist_wdata_q : wdata;
+  assign macro_wdata = bist_mode_q ? {32{bist_wdata_bit_q}} : wdata;
 
   // MACRO
   fakeram7_256x32 u_macro (

@@ -7,7 +7,7 @@ module txc_symbol_lookup
   input  logic                    slice_start,
   input  logic                    halt,
 
-  input  logic [3:0][15:0][11:0]  offset,
+  input  logic [3:1][15:0][11:0]  offset,         // tables 1 to 3; table 0 symbols go by rank
 
   // records from the decoder
   input  logic                    push,
@@ -76,7 +76,8 @@ module txc_symbol_lookup
   logic [DEPTH-1:0]           entry_pred_new;
   logic [DEPTH-1:0]           entry_pred_repeat;
   logic [DEPTH-1:0][1:0]      entry_sel_kind;
-  logic [DEPTH-1:0][2:0][3:0] entry_length;
+  logic [DEPTH-1:0][3:0]      entry_delta_length;
+  logic [DEPTH-1:0][3:0]      entry_sel_length;
   logic [DEPTH-1:0][2:0][11:0] entry_word;
   logic [DEPTH-1:0][2:0]      entry_need;
   logic [DEPTH-1:0][2:0]      entry_done;
@@ -106,6 +107,7 @@ module txc_symbol_lookup
   logic        issue_now;
   logic [1:0]  issue_field;
   logic [1:0]  issue_table;
+  logic [11:0] issue_offset;
 
   always_comb begin
     pending = entry_need[issue_entry] & ~issued;
@@ -124,6 +126,13 @@ module txc_symbol_lookup
     end else begin
       issue_table = 2'd2;
     end
+
+    // Table 0 symbols are looked up by rank, so its offsets stay out of this mux.
+    case (issue_table)
+      2'd1: issue_offset = offset[1][entry_delta_length[issue_entry]];
+      2'd2: issue_offset = offset[2][entry_sel_length[issue_entry]];
+      default: issue_offset = offset[3][entry_sel_length[issue_entry]];
+    endcase
   end
 
   assign returned = map_field(map_rdata, read_field);
@@ -145,9 +154,8 @@ module txc_symbol_lookup
         entry_pred_new[write_entry] <= push_pred_new;
         entry_pred_repeat[write_entry] <= push_pred_repeat;
         entry_sel_kind[write_entry] <= push_sel_kind;
-        entry_length[write_entry][FIELD_PRED] <= 4'd0;
-        entry_length[write_entry][FIELD_DELTA] <= push_delta_length;
-        entry_length[write_entry][FIELD_SEL] <= push_sel_length;
+        entry_delta_length[write_entry] <= push_delta_length;
+        entry_sel_length[write_entry] <= push_sel_length;
         entry_word[write_entry][FIELD_PRED] <= {3'd0, push_pred_rank};
         entry_word[write_entry][FIELD_DELTA] <= push_delta_code;
         entry_word[write_entry][FIELD_SEL] <= push_sel_code;
@@ -163,8 +171,7 @@ module txc_symbol_lookup
         if (issue_field == 2'(FIELD_PRED)) begin
           place <= entry_word[issue_entry][FIELD_PRED];
         end else begin
-          place <= offset[issue_table][entry_length[issue_entry][issue_field]]
-                   + entry_word[issue_entry][issue_field];
+          place <= issue_offset + entry_word[issue_entry][issue_field];
         end
         place_entry <= issue_entry;
         place_field <= issue_field;

@@ -48,18 +48,18 @@ module txc_crossbar_tb;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     txc_sram_256x64 u_bank (
-      .clk        (clk),
-      .ce         (bank_ce[bank]),
-      .we         (bank_we[bank]),
-      .addr       (bank_addr[bank]),
-      .wdata      (bank_wdata[bank]),
-      .rdata      (bank_rdata[bank]),
-      .bist_mode  (1'b0),
-      .bist_ce    (1'b0),
-      .bist_we    (1'b0),
-      .bist_addr  (8'd0),
-      .bist_wdata ('0),
-      .bist_rdata ()
+      .clk            (clk),
+      .ce             (bank_ce[bank]),
+      .we             (bank_we[bank]),
+      .addr           (bank_addr[bank]),
+      .wdata          (bank_wdata[bank]),
+      .rdata          (bank_rdata[bank]),
+      .bist_mode      (1'b0),
+      .bist_ce        (1'b0),
+      .bist_we        (1'b0),
+      .bist_addr      (8'd0),
+      .bist_wdata_bit (1'b0),
+      .bist_rdata     ()
     );
   end
 
