@@ -87,6 +87,10 @@ module txc_above_buffer (
   end
 
   assign entry_valid = queue_count != 2'd0;
-  assign entry = queue_data[0][12 * entry_index +: 12];
+  // The five entries of a word are padded to eight, so that no index reads past the end.
+  logic [7:0][11:0] entry_slots;
+
+  assign entry_slots = {36'd0, queue_data[0]};
+  assign entry = entry_slots[entry_index];
 
 endmodule

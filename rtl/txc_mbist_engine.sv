@@ -139,8 +139,8 @@ module txc_mbist_engine
     if (check_q2) begin
       ep_word_q <= ep_rdata[member_q2[1:0]];
       sel_word_q <= sel_rdata[member_q2[1:0]];
-      rowbuf_word_q <= rowbuf_rdata[member_q2];
-      map_word_q <= map_rdata[member_q2];
+      rowbuf_word_q <= rowbuf_rdata[member_q2[1:0]];
+      map_word_q <= map_rdata[member_q2[1:0]];
     end
   end
 

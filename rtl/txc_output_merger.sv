@@ -38,8 +38,14 @@ module txc_output_merger
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < TILES; t++) begin
+      // Each beat is written through a constant slice. Synthesis turns a write at a variable
+      // offset into a shift by a negative amount, which a simulator misreads in the netlist.
+      for (int k = 0; k < 4; k++) begin
+        if (take_beat[t] && beat[t] == 2'(k)) begin
+          line_buffer[t][128 * k +: 128] <= line_data[t];
+        end
+      end
       if (take_beat[t]) begin
-        line_buffer[t][beat[t]*128 +: 128] <= line_data[t];
         addr_buffer[t] <= line_addr[t];
         strb_buffer[t] <= line_strb[t];
       end

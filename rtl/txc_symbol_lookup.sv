@@ -108,9 +108,55 @@ module txc_symbol_lookup
   logic [1:0]  issue_field;
   logic [1:0]  issue_table;
   logic [11:0] issue_offset;
+  logic [11:0] issue_code;
+
+  // ISSUE AND HEAD ENTRIES
+  // An entry is picked by comparing its number with the index, because a two-bit index
+  // into three entries would read past the end where it is 3.
+  logic [2:0]       issue_need;
+  logic [1:0]       issue_sel_kind;
+  logic [3:0]       issue_delta_length;
+  logic [3:0]       issue_sel_length;
+  logic [2:0][11:0] issue_word;
+  logic [2:0][11:0] head_word;
+  logic [2:0]       head_need;
+  logic [2:0]       head_done;
 
   always_comb begin
-    pending = entry_need[issue_entry] & ~issued;
+    issue_need = '0;
+    issue_sel_kind = '0;
+    issue_delta_length = '0;
+    issue_sel_length = '0;
+    issue_word = '0;
+    head_pred_new = 1'b0;
+    head_pred_repeat = 1'b0;
+    head_sel_kind = '0;
+    head_word = '0;
+    head_need = '0;
+    head_done = '0;
+    head_info = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (issue_entry == 2'(e)) begin
+        issue_need = entry_need[e];
+        issue_sel_kind = entry_sel_kind[e];
+        issue_delta_length = entry_delta_length[e];
+        issue_sel_length = entry_sel_length[e];
+        issue_word = entry_word[e];
+      end
+      if (read_entry == 2'(e)) begin
+        head_pred_new = entry_pred_new[e];
+        head_pred_repeat = entry_pred_repeat[e];
+        head_sel_kind = entry_sel_kind[e];
+        head_word = entry_word[e];
+        head_need = entry_need[e];
+        head_done = entry_done[e];
+        head_info = entry_info[e];
+      end
+    end
+  end
+
+  always_comb begin
+    pending = issue_need & ~issued;
     issue_now = issued_count != count && pending != 3'd0 && !halt;
     if (pending[FIELD_PRED]) begin
       issue_field = 2'(FIELD_PRED);
@@ -119,9 +165,10 @@ module txc_symbol_lookup
     end else begin
       issue_field = 2'(FIELD_SEL);
     end
+    issue_code = (issue_field == 2'(FIELD_DELTA)) ? issue_word[FIELD_DELTA] : issue_word[FIELD_SEL];
     if (issue_field == 2'(FIELD_DELTA)) begin
       issue_table = 2'd1;
-    end else if (entry_sel_kind[issue_entry] == KIND_RUN) begin
+    end else if (issue_sel_kind == KIND_RUN) begin
       issue_table = 2'd3;
     end else begin
       issue_table = 2'd2;
@@ -129,9 +176,9 @@ module txc_symbol_lookup
 
     // Table 0 symbols are looked up by rank, so its offsets stay out of this mux.
     case (issue_table)
-      2'd1: issue_offset = offset[1][entry_delta_length[issue_entry]];
-      2'd2: issue_offset = offset[2][entry_sel_length[issue_entry]];
-      default: issue_offset = offset[3][entry_sel_length[issue_entry]];
+      2'd1: issue_offset = offset[1][issue_delta_length];
+      2'd2: issue_offset = offset[2][issue_sel_length];
+      default: issue_offset = offset[3][issue_sel_length];
     endcase
   end
 
@@ -169,9 +216,9 @@ module txc_symbol_lookup
       place_valid <= issue_now;
       if (issue_now) begin
         if (issue_field == 2'(FIELD_PRED)) begin
-          place <= entry_word[issue_entry][FIELD_PRED];
+          place <= issue_word[FIELD_PRED];
         end else begin
-          place <= issue_offset + entry_word[issue_entry][issue_field];
+          place <= issue_offset + issue_code;
         end
         place_entry <= issue_entry;
         place_field <= issue_field;
@@ -183,7 +230,7 @@ module txc_symbol_lookup
       end else if (issue_now) begin
         issued <= issued | (3'd1 << issue_field);
       end
-      if (issued_count != count && entry_need[issue_entry] == 3'd0) begin
+      if (issued_count != count && issue_need == 3'd0) begin
         issue_entry <= next_entry(issue_entry);
       end
 
@@ -212,7 +259,7 @@ module txc_symbol_lookup
       count <= count + 2'(push) - 2'(head_pop);
       issued_count <= issued_count
                       + 2'((issue_now && (pending & ~(3'd1 << issue_field)) == 3'd0)
-                           || (issued_count != count && entry_need[issue_entry] == 3'd0))
+                           || (issued_count != count && issue_need == 3'd0))
                       - 2'(head_pop);
     end
   end
@@ -220,15 +267,10 @@ module txc_symbol_lookup
   assign free = 2'(DEPTH) - count;
 
   // HEAD
-  assign head_valid = count != 2'd0 && issued_count != 2'd0
-                      && (entry_done[read_entry] & entry_need[read_entry]) == entry_need[read_entry];
-  assign head_pred_new = entry_pred_new[read_entry];
-  assign head_pred_repeat = entry_pred_repeat[read_entry];
-  assign head_pred_symbol = entry_word[read_entry][FIELD_PRED][7:0];
-  assign head_delta_symbol = entry_word[read_entry][FIELD_DELTA][10:0];
-  assign head_sel_kind = entry_sel_kind[read_entry];
-  assign head_sel_symbol = entry_word[read_entry][FIELD_SEL][10:0];
-  assign head_info = entry_info[read_entry];
+  assign head_valid = count != 2'd0 && issued_count != 2'd0 && (head_done & head_need) == head_need;
+  assign head_pred_symbol = head_word[FIELD_PRED][7:0];
+  assign head_delta_symbol = head_word[FIELD_DELTA][10:0];
+  assign head_sel_symbol = head_word[FIELD_SEL][10:0];
 
   // MAP LOADING
   // Read-modify-write of one 11-bit field. Writes take the port first; a read that
