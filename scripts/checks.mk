@@ -1,0 +1,154 @@
+# PROJECT CHECKS
+# Targets that the sign-off command does not measure. Each judges the placed databases unless TILE_DB and TOP_DB
+# name later ones (make check-vt-mix TILE_DB=build/flow/txc_tile/6_route.odb ...). The netlist written beside each
+# database serves the scan simulation, and TILE_SPEF and TOP_SPEF, where given, the insertion check.
+CHECKS := build/checks
+TILE_DB ?= $(TILE)/4_place.odb
+TOP_DB ?= $(TOP)/4_place.odb
+TILE_NETLIST ?= $(basename $(TILE_DB)).v
+TOP_NETLIST ?= $(basename $(TOP_DB)).v
+TILE_CENSUS := $(CHECKS)/txc_tile_$(notdir $(basename $(TILE_DB)))_census.txt
+TOP_CENSUS := $(CHECKS)/txc_top_$(notdir $(basename $(TOP_DB)))_census.txt
+FOUR_STATE_SIMULATION := tools/simulate.sh
+
+.PHONY: checks checks-bad check-vt-mix check-hold-area check-shift-shares check-insertion check-reset-x \
+	check-scan-shift check-scan-shift-tile check-scan-shift-top check-vt-mix-bad check-hold-area-bad \
+	check-shift-shares-bad check-insertion-bad check-reset-x-bad check-scan-shift-bad
+
+checks: check-vt-mix check-hold-area check-shift-shares check-insertion check-reset-x check-scan-shift
+
+checks-bad: check-vt-mix-bad check-hold-area-bad check-shift-shares-bad check-insertion-bad check-reset-x-bad \
+	check-scan-shift-bad
+
+# CELL CENSUS
+# One report a database: cells by master with the hold buffers apart, the tiles placed in it, and the scan chains.
+$(TILE_CENSUS): $(TILE_DB) scripts/census.tcl
+	@mkdir -p $(@D)
+	DATABASE=$< REPORT=$@ $(LAYOUT) scripts/census.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(TOP_CENSUS): $(TOP_DB) scripts/census.tcl
+	@mkdir -p $(@D)
+	DATABASE=$< REPORT=$@ $(LAYOUT) scripts/census.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# VT MIX, HOLD BUFFERS AND SHIFT SHARES
+check-vt-mix: $(TILE_CENSUS) $(TOP_CENSUS)
+	python3 scripts/check_vt_mix.py $^
+
+check-hold-area: $(TILE_CENSUS) $(TOP_CENSUS)
+	python3 scripts/check_hold_area.py $^
+
+check-shift-shares: $(TILE_CENSUS) $(TOP_CENSUS)
+	python3 scripts/check_shift_shares.py $^
+
+# A bad input must fail its check, so these targets pass only when the check reports the fault.
+# expect_failure LOG PATTERN COMMAND
+define expect_failure
+	@mkdir -p $(CHECKS)/bad
+	@if $(3) > $(1) 2>&1; then cat $(1); echo "the check passed a bad input"; exit 1; fi
+	@grep -E '$(2)' $(1)
+endef
+
+check-vt-mix-bad:
+	$(call expect_failure,$(CHECKS)/bad/vt_mix.log,^FAIL  txc_tile: SLVT,\
+		python3 scripts/check_vt_mix.py tests/cases/vt_mix/txc_tile_census.txt tests/cases/vt_mix/txc_top_census.txt)
+
+check-hold-area-bad:
+	$(call expect_failure,$(CHECKS)/bad/hold_area.log,^FAIL  txc_top: hold buffers,\
+		python3 scripts/check_hold_area.py tests/cases/hold_area/txc_tile_census.txt tests/cases/hold_area/txc_top_census.txt)
+
+check-shift-shares-bad:
+	$(call expect_failure,$(CHECKS)/bad/shift_shares.log,^FAIL  (shift_ph3|txc_tile scan_in|txc_top scan_in),\
+		python3 scripts/check_shift_shares.py tests/cases/shift_shares/txc_tile_census.txt tests/cases/shift_shares/txc_top_census.txt)
+
+# INSERTION DELAY AND SKEW
+# The tile's tree is judged alone, then the top's to the tile clock pins, with the tile's own insertion taken from
+# the tile's report for the figures of the die.
+INSERTION_TILE := LEVEL=txc_tile DATABASE=$(TILE_DB) SDC=constraints/txc_tile_func.sdc \
+	REPORT=$(CHECKS)/txc_tile_insertion.txt LAYOUT_HOOK=$(LAYOUT_HOOK) $(if $(TILE_SPEF),SPEF=$(TILE_SPEF))
+INSERTION_TOP := LEVEL=txc_top DATABASE=$(TOP_DB) SDC=constraints/txc_top_func.sdc \
+	REPORT=$(CHECKS)/txc_top_insertion.txt TILE_LATENCY=$(CHECKS)/txc_tile_insertion.txt \
+	BLOCK_LIBS=$(TILE)/txc_tile_SS.lib LAYOUT_HOOK=$(LAYOUT_HOOK) $(if $(TOP_SPEF),SPEF=$(TOP_SPEF))
+
+check-insertion: $(TILE_DB) $(TOP_DB)
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/txc_tile_insertion.txt $(CHECKS)/txc_top_insertion.txt
+	@status=0; \
+	$(INSERTION_TILE) $(LAYOUT) scripts/check_insertion.tcl > $(CHECKS)/insertion_tile.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|NOTE) |CHECK|rror' $(CHECKS)/insertion_tile.log; \
+	$(INSERTION_TOP) $(LAYOUT) scripts/check_insertion.tcl > $(CHECKS)/insertion_top.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|NOTE) |CHECK|rror' $(CHECKS)/insertion_top.log; \
+	exit $$status
+
+check-insertion-bad:
+	$(call expect_failure,$(CHECKS)/bad/insertion.log,^FAIL  txc_tile nominal insertion,\
+		LEVEL=txc_tile DATABASE=tests/cases/insertion/chained_clock.def SDC=tests/cases/insertion/chained_clock.sdc \
+		REPORT=$(CHECKS)/bad/insertion.txt LAYOUT_HOOK=$(LAYOUT_HOOK) $(LAYOUT) scripts/check_insertion.tcl)
+
+# RESET
+# Four-state simulation of the top's RTL with the kit's models of the cells that the RTL instantiates.
+RESET_X := $(CHECKS)/reset_x
+KIT_RTL_MODELS := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 SEQ_RVT_TT_220101,\
+	$(KIT_MODELS)/asap7sc7p5t_$(group).v)
+
+# reset_x_files LIST RTL_FOLDER
+define reset_x_files
+	@mkdir -p $(dir $(1))
+	@{ printf '%s\n' $(RTL_FILES) | sed 's|^rtl/|$(2)/|'; ls tb/models/*.v; printf -- '-v %s\n' $(KIT_RTL_MODELS); \
+		echo tests/reset_x/txc_reset_x_tb.sv; } > $(1)
+endef
+
+check-reset-x:
+	$(call reset_x_files,$(RESET_X)/files.f,rtl)
+	$(FOUR_STATE_SIMULATION) $(RESET_X)/files.f txc_reset_x_tb > $(RESET_X)/sim.log 2>&1 || { tail -30 $(RESET_X)/sim.log; exit 1; }
+	@grep 'RESET X PASS' $(RESET_X)/sim.log
+
+check-reset-x-bad:
+	@rm -rf $(RESET_X)_bad
+	@mkdir -p $(RESET_X)_bad
+	@cp -r rtl $(RESET_X)_bad/rtl
+	patch -s -p1 -d $(RESET_X)_bad < tests/cases/reset_x/tag_table_without_reset.patch
+	$(call reset_x_files,$(RESET_X)_bad/files.f,$(RESET_X)_bad/rtl)
+	$(call expect_failure,$(CHECKS)/bad/reset_x.log,RESET X stream_in_space unknown,\
+		$(FOUR_STATE_SIMULATION) $(RESET_X)_bad/files.f txc_reset_x_tb)
+
+# SCAN SHIFT
+# The stitched netlists run with copies of the kit's cell models under the names of all three thresholds. The
+# expected length and polarity of every chain come from the census of the same database.
+SCAN_SHIFT := $(CHECKS)/scan_shift
+CELL_MODELS := $(CHECKS)/models
+KIT_CELL_MODELS := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 \
+	SEQ_RVT_TT_220101,$(KIT_MODELS)/asap7sc7p5t_$(group).v)
+
+$(CELL_MODELS)/primitives.v: scripts/threshold_models.py
+	python3 scripts/threshold_models.py $(CELL_MODELS) $(KIT_CELL_MODELS)
+
+$(SCAN_SHIFT)/%_chains.txt: $(TILE_CENSUS) $(TOP_CENSUS) scripts/scan_expect.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_expect.py $(TILE_CENSUS) $(TOP_CENSUS) $* $@
+
+# scan_shift_files LIST BENCH NETLISTS
+define scan_shift_files
+	@mkdir -p $(dir $(1))
+	@{ echo rtl/txc_pkg.sv; echo $(2); printf '%s\n' $(3); ls tb/models/*.v $(CELL_MODELS)/*.v; } > $(1)
+endef
+
+check-scan-shift: check-scan-shift-tile check-scan-shift-top
+
+check-scan-shift-tile: $(TILE_DB) $(SCAN_SHIFT)/txc_tile_chains.txt $(CELL_MODELS)/primitives.v
+	$(call scan_shift_files,$(SCAN_SHIFT)/tile_files.f,tests/scan_shift/txc_tile_scan_shift_tb.sv,$(TILE_NETLIST))
+	$(FOUR_STATE_SIMULATION) $(SCAN_SHIFT)/tile_files.f txc_tile_scan_shift_tb +chains=$(SCAN_SHIFT)/txc_tile_chains.txt \
+		> $(SCAN_SHIFT)/tile.log 2>&1 || { grep 'SCAN SHIFT' $(SCAN_SHIFT)/tile.log || tail -30 $(SCAN_SHIFT)/tile.log; exit 1; }
+	@grep 'SCAN SHIFT PASS' $(SCAN_SHIFT)/tile.log
+
+check-scan-shift-top: $(TILE_DB) $(TOP_DB) $(SCAN_SHIFT)/txc_top_chains.txt $(CELL_MODELS)/primitives.v
+	$(call scan_shift_files,$(SCAN_SHIFT)/top_files.f,tests/scan_shift/txc_scan_shift_tb.sv,$(TOP_NETLIST) $(TILE_NETLIST))
+	$(FOUR_STATE_SIMULATION) $(SCAN_SHIFT)/top_files.f txc_scan_shift_tb +chains=$(SCAN_SHIFT)/txc_top_chains.txt \
+		> $(SCAN_SHIFT)/top.log 2>&1 || { grep 'SCAN SHIFT' $(SCAN_SHIFT)/top.log || tail -30 $(SCAN_SHIFT)/top.log; exit 1; }
+	@grep 'SCAN SHIFT PASS' $(SCAN_SHIFT)/top.log
+
+check-scan-shift-bad: $(CELL_MODELS)/primitives.v
+	$(call scan_shift_files,$(CHECKS)/bad/scan_shift_files.f,tests/scan_shift/txc_tile_scan_shift_tb.sv,\
+		tests/cases/scan_shift/txc_tile.v)
+	$(call expect_failure,$(CHECKS)/bad/scan_shift.log,SCAN SHIFT scan_out\[7\],\
+		$(FOUR_STATE_SIMULATION) $(CHECKS)/bad/scan_shift_files.f txc_tile_scan_shift_tb \
+		+chains=tests/cases/scan_shift/txc_tile_chains.txt)
