@@ -640,8 +640,8 @@ Top registers
      - Set when
    * - 0
      - TOO_MANY_SLICES
-     - a slice open finds ``LANES`` x (tiles holding its file) slices of that
-       file partly sent
+     - a slice open finds ``LANES`` x (tiles holding or loading its file)
+       slices of that file partly sent
    * - 1
      - UNKNOWN_TAG
      - a slice data word has a free tag
@@ -653,10 +653,11 @@ Top registers
      - a slice open names a file that no tile holds or loads
    * - 4
      - DUPLICATE_TAG
-     - a slice open names a tag that is open
+     - a slice open names a tag that is open or dropping
    * - 5
      - STRAY_GLOBAL
-     - a global word comes with no header expecting it
+     - a global word comes outside the N words that follow a header (those
+       are global words whatever their kind)
    * - 6
      - TABLE_ERROR
      - the builder rejects a file

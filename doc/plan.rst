@@ -236,13 +236,15 @@ File header
   rejects (TABLE_ERROR) leaves its tiles holding no file.
 
 Slice open with tag t
-  If t is open already, the word is dropped with DUPLICATE_TAG and the open
-  slice continues. If no tile holds or loads the slice's file, the error is
+  If t is open or dropping already, the word is dropped with DUPLICATE_TAG
+  and the slice on t continues. If no tile holds or loads the slice's file, the error is
   NO_FILE and t becomes dropping until its marked last word. If the partly sent
-  slices of that file already number ``LANES`` times the tiles holding it, the
-  error is TOO_MANY_SLICES and t becomes dropping. Otherwise the dispatcher
+  slices of that file already number ``LANES`` times the tiles holding or
+  loading it, the error is TOO_MANY_SLICES and t becomes dropping. Otherwise the dispatcher
   stalls until a lane is free in a tile that holds the file with all tables
-  written, sends SLICE_OPEN to that lane and maps t to it.
+  written, sends SLICE_OPEN to that lane and maps t to it. An open for a file
+  that is still loading waits for the load, and becomes NO_FILE if the
+  builder rejects the file.
 
 Slice data with tag t
   A word of an open tag goes to its lane as SLICE_WORD once the lane has a
@@ -252,7 +254,11 @@ Slice data with tag t
   free tag is dropped with UNKNOWN_TAG, and only that word is lost.
 
 Global data
-  A global word that no header expects is dropped with STRAY_GLOBAL.
+  The N words that follow a file header (N is the sum of its three section
+  lengths) are its global words, whatever their kind field, also when the
+  header itself is dropped. A global word outside such a run is dropped with
+  STRAY_GLOBAL. The source therefore sends no slice word between a header and
+  its last global word.
 
 The per-file limit keeps the stream from deadlocking. A slice waiting for a
 lane stalls all words behind it, so the lanes it waits for must be able to
@@ -273,7 +279,8 @@ The stream stalls (``stream_in_ready`` low) only while:
 - a slice open waits for a free lane in a tile holding its file,
 - a slice word's lane has no credit or received a word less than 4 cycles
   earlier,
-- the builder is not ready for the next global word,
+- the builder is not ready for the next global word, or a feed bus cycle
+  goes to the builder's table writes,
 - ``mbist_en`` is high or the core reset is in effect.
 
 Tables
