@@ -46,7 +46,8 @@ module txc_endpoint_predictor
   localparam logic [1:0] STAGE_DELTA = 2'd1;
 
   // RECORD REGISTER
-  // The record is registered first, so the history and endpoint logic start from flops.
+  // The record is registered first, so the history and endpoint logic start from flops. The
+  // symbol range checks are taken here too, to keep them off the history write enables.
   logic        held_valid;
   logic        pred_new;
   logic        pred_repeat;
@@ -54,10 +55,21 @@ module txc_endpoint_predictor
   logic [10:0] delta_symbol;
   logic [1:0]  sel_kind;
   logic [10:0] sel_symbol;
+  logic        sel_listed;        // the selector symbol is a codebook index
+  logic [10:0] history_offset;
+  logic        delta_invalid;
+  logic        run_overrun;
+  logic        history_invalid;
+  logic [10:0] record_history_offset;
+  logic        record_run;          // fields of record_info, placed as in the info unpacking below
+  logic [6:0]  record_blocks_left;
   logic [30:0] info;
   logic        take;
 
   assign record_pop = record_valid && (!held_valid || take);
+  assign record_history_offset = record_sel_symbol - selector_count;
+  assign record_run = record_info[30];
+  assign record_blocks_left = record_info[17:11];
 
   always_ff @(posedge clk) begin
     if (rst || slice_start) begin
@@ -74,6 +86,14 @@ module txc_endpoint_predictor
       delta_symbol <= record_delta_symbol;
       sel_kind <= record_sel_kind;
       sel_symbol <= record_sel_symbol;
+      sel_listed <= record_sel_symbol < selector_count;
+      history_offset <= record_history_offset;
+      delta_invalid <= record_delta_symbol >= endpoint_count;
+      run_overrun <= record_sel_kind == KIND_RUN
+                     && {1'b0, record_sel_symbol[5:0]} + 7'd2 > record_blocks_left;
+      history_invalid <= record_sel_kind == KIND_SELECTOR && !record_run
+                         && record_sel_symbol >= selector_count
+                         && record_history_offset >= {4'd0, history_size};
       info <= record_info;
     end
   end
@@ -113,7 +133,6 @@ module txc_endpoint_predictor
   logic [1:0]  below;
   logic [11:0] delta_sum;
   logic [9:0]  endpoint;
-  logic [10:0] history_offset;
   logic [9:0]  selector;
   logic        add_selector;
   logic        use_history;
@@ -152,13 +171,12 @@ module txc_endpoint_predictor
       end
     endcase
 
-    history_offset = sel_symbol - selector_count;
     history_index = history_offset[5:0];
     add_selector = 1'b0;
     use_history = 1'b0;
     if (run) begin
       selector = history_first;
-    end else if (sel_symbol < selector_count) begin
+    end else if (sel_listed) begin
       selector = sel_symbol[9:0];
       add_selector = 1'b1;
     end else begin
@@ -176,15 +194,13 @@ module txc_endpoint_predictor
       error_now = LANE_ERR_INVALID_PREDICTION;
     end else if (loop_error != LANE_ERR_NONE && loop_error_stage == STAGE_DELTA) begin
       error_now = loop_error;
-    end else if (prediction == 2'd3 && delta_symbol >= endpoint_count) begin
+    end else if (prediction == 2'd3 && delta_invalid) begin
       error_now = LANE_ERR_INVALID_SYMBOL;
     end else if (loop_error != LANE_ERR_NONE) begin
       error_now = loop_error;
-    end else if (sel_kind == KIND_RUN && {1'b0, sel_symbol[5:0]} + 7'd2 > blocks_left) begin
+    end else if (run_overrun) begin
       error_now = LANE_ERR_COUNT_OVERRUN;
-    end else if (sel_kind == KIND_SELECTOR && !run
-                 && sel_symbol >= selector_count
-                 && history_offset >= {4'd0, history_size}) begin
+    end else if (history_invalid) begin
       error_now = LANE_ERR_INVALID_SYMBOL;
     end
   end

@@ -13,6 +13,9 @@ module txc_huffman_decoder
   // tables
   input  logic [3:0][15:0][16:0]  limit,
   input  logic [15:0][11:0]       prediction_offset,
+  input  logic [15:0][11:0]       delta_offset,
+  input  logic [15:0][11:0]       selector_offset,
+  input  logic [15:0][11:0]       run_offset,
   input  logic [256:0][1:0]       steering,
   input  logic [2:0]              special_valid,
   input  logic [2:0][15:0]        special_code,
@@ -39,10 +42,10 @@ module txc_huffman_decoder
   output logic                    record_pred_repeat,
   output logic [8:0]              record_pred_rank,
   output logic                    record_delta,
-  output logic [3:0]              record_delta_length,
+  output logic [11:0]             record_delta_offset,  // place offset of the code's length
   output logic [11:0]             record_delta_code,
   output logic [1:0]              record_sel_kind,      // 0 none, 1 selector symbol, 2 run length symbol
-  output logic [3:0]              record_sel_length,
+  output logic [11:0]             record_sel_offset,
   output logic [11:0]             record_sel_code,
   output logic                    record_run,           // selector is history entry 0
   output logic [11:0]             record_above,
@@ -91,21 +94,14 @@ module txc_huffman_decoder
   state_t state;
   op_t    op;
   logic   pair;                 // a selector symbol follows the delta in the same turn
-  logic [1:0] table_index;
-  logic [1:0] table_index_next;
+  // The table of the first compare is held as four equal one-hot copies, one for every four
+  // lengths, so that each copy drives 68 multiplexer inputs instead of one index driving 272.
+  logic [3:0][3:0] table_select;
+  logic [3:0]      table_select_next;
 
   function automatic logic [15:0] reverse16(input logic [15:0] value);
     for (int i = 0; i < 16; i++) begin
       reverse16[i] = value[15 - i];
-    end
-  endfunction
-
-  function automatic logic [3:0] encode16(input logic [15:0] onehot);
-    encode16 = 4'd0;
-    for (int i = 0; i < 16; i++) begin
-      if (onehot[i]) begin
-        encode16 = encode16 | 4'(i);
-      end
     end
   endfunction
 
@@ -128,10 +124,12 @@ module txc_huffman_decoder
   logic [63:0] window;          // window[0] is the next stream bit
   logic [6:0]  window_count;
   logic [63:0] window_filled;
+  logic [6:0]  count_filled;
   logic        window_ready;
 
   assign chunk_take = chunk_valid && window_count <= 7'd48 && state != S_IDLE && state != S_STOP;
   assign window_filled = chunk_take ? (window | ({48'd0, chunk_data} << window_count)) : window;
+  assign count_filled = window_count + (chunk_take ? 7'd16 : 7'd0);
   assign window_ready = window_count >= 7'd32;
 
   // FIRST COMPARE IN PHASE A
@@ -144,10 +142,19 @@ module txc_huffman_decoder
   logic [15:0] first_code;
   logic [15:0] second_window;
   logic        first_special;
+  logic [4:0]  first_consumed;
+  logic [6:0]  first_remaining;   // bits left after the first symbol, with this cycle's chunk
 
   always_comb begin
     first_window = reverse16(window[15:0]);
-    first_limit = limit[table_index];
+    for (int l = 0; l < 16; l++) begin
+      first_limit[l] = 17'd0;
+      for (int t = 0; t < 4; t++) begin
+        if (table_select[l / 4][t]) begin
+          first_limit[l] = first_limit[l] | limit[t][l];
+        end
+      end
+    end
     for (int l = 0; l < 16; l++) begin
       first_below[l] = {1'b0, first_window} < first_limit[l];
     end
@@ -160,6 +167,25 @@ module txc_huffman_decoder
         second_window = second_window | reverse16(window[l + 1 +: 16]);
       end
     end
+    // A raw count consumes a fixed number of bits. The counts left are formed for every length
+    // ahead of the compare, which only picks one.
+    if (op == OP_VLC4) begin
+      first_consumed = 5'd5;
+      first_remaining = count_filled - 7'd5;
+    end else if (op == OP_VLC7) begin
+      first_consumed = 5'd8;
+      first_remaining = count_filled - 7'd8;
+    end else begin
+      first_consumed = 5'd0;
+      first_remaining = 7'd0;
+      for (int l = 0; l < 16; l++) begin
+        if (first_hit[l]) begin
+          first_consumed = first_consumed | 5'(l + 1);
+          first_remaining = first_remaining | (count_filled - 7'(l + 1));
+        end
+      end
+    end
+
     case (op)
       OP_PRED: first_special = code_matches(first_window, special_valid[0], special_code[0], special_mask[0]);
       OP_SEL: first_special = code_matches(first_window, special_valid[1], special_code[1], special_mask[1]);
@@ -168,15 +194,19 @@ module txc_huffman_decoder
     endcase
   end
 
-  logic [3:0]  phase_a_length;         // length - 1
+  logic [15:0] phase_a_hit;            // one-hot length of the first symbol
   logic [11:0] phase_a_code;
   logic [15:0] phase_a_second_window;
   logic        phase_a_invalid;
   logic        phase_a_special;
+  logic [4:0]  phase_a_consumed;
+  logic [6:0]  phase_a_remaining;
 
   always_ff @(posedge clk) begin
     if (state == S_A) begin
-      phase_a_length <= encode16(first_hit);
+      phase_a_consumed <= first_consumed;
+      phase_a_remaining <= first_remaining;
+      phase_a_hit <= first_hit;
       phase_a_code <= first_code[11:0];
       phase_a_second_window <= second_window;
       phase_a_invalid <= !first_below[15];
@@ -186,19 +216,25 @@ module txc_huffman_decoder
 
   // SECOND COMPARE AND POINTER ADVANCE IN PHASE B
   // The second bank holds the selector table only: a delta symbol and the selector symbol
-  // that always follows it resolve in one turn.
+  // that always follows it resolve in one turn. The window drops the first symbol by a length
+  // registered in phase A, and a chunk taken now joins at the bit count left after it, also
+  // from phase A. Only the shift by the second length and its count wait for the compare, and
+  // both are picked by its one-hot hit.
   logic [15:0] second_below;
   logic [15:0] second_hit;
   logic [15:0] second_code;
   logic        second_invalid;
   logic        second_special;
-  logic [3:0]  first_length;    // length - 1
-  logic [3:0]  second_length;
   logic [63:0] window_after_first;
   logic [63:0] window_after_second;
-  logic [4:0]  consumed_first;
-  logic [5:0]  consumed;
+  logic [6:0]  count_after_first;
+  logic [6:0]  count_after_second;
   logic [8:0]  prediction_rank;
+  logic [11:0] first_prediction_offset;
+  logic [11:0] first_delta_offset;
+  logic [11:0] first_selector_offset;
+  logic [11:0] first_run_offset;
+  logic [11:0] second_selector_offset;
   logic [6:0]  vlc_value;
   logic        vlc_more;
 
@@ -215,25 +251,42 @@ module txc_huffman_decoder
       end
     end
     second_special = code_matches(phase_a_second_window, special_valid[1], special_code[1], special_mask[1]);
-    first_length = phase_a_length;
-    second_length = encode16(second_hit);
 
-    if (op == OP_VLC4) begin
-      consumed_first = 5'd5;
-    end else if (op == OP_VLC7) begin
-      consumed_first = 5'd8;
-    end else begin
-      consumed_first = {1'b0, first_length} + 5'd1;
+    window_after_first = window >> phase_a_consumed;
+    count_after_first = phase_a_remaining;
+    if (chunk_take) begin
+      window_after_first = window_after_first | ({48'd0, chunk_data} << phase_a_remaining);
+      count_after_first = phase_a_remaining + 7'd16;
     end
-    window_after_first = window_filled >> consumed_first;
-    window_after_second = window_after_first;
-    consumed = {1'b0, consumed_first};
-    if (pair) begin
-      window_after_second = window_after_first >> ({1'b0, second_length} + 5'd1);
-      consumed = {1'b0, consumed_first} + {2'd0, second_length} + 6'd1;
+    window_after_second = 64'd0;
+    count_after_second = 7'd0;
+    for (int l = 0; l < 16; l++) begin
+      if (second_hit[l]) begin
+        window_after_second = window_after_second | (window_after_first >> (l + 1));
+        count_after_second = count_after_second | (count_after_first - 7'(l + 1));
+      end
     end
 
-    prediction_rank = 9'(prediction_offset[first_length] + phase_a_code);
+    // Offsets of the first symbol's length are picked by its one-hot hit.
+    first_prediction_offset = 12'd0;
+    first_delta_offset = 12'd0;
+    first_selector_offset = 12'd0;
+    first_run_offset = 12'd0;
+    for (int l = 0; l < 16; l++) begin
+      if (phase_a_hit[l]) begin
+        first_prediction_offset = first_prediction_offset | prediction_offset[l];
+        first_delta_offset = first_delta_offset | delta_offset[l];
+        first_selector_offset = first_selector_offset | selector_offset[l];
+        first_run_offset = first_run_offset | run_offset[l];
+      end
+    end
+    prediction_rank = 9'(first_prediction_offset + phase_a_code);
+    second_selector_offset = 12'd0;
+    for (int l = 0; l < 16; l++) begin
+      if (second_hit[l]) begin
+        second_selector_offset = second_selector_offset | selector_offset[l];
+      end
+    end
     vlc_value = (op == OP_VLC4) ? {3'd0, window[3:0]} : window[6:0];
     vlc_more = (op == OP_VLC4) ? window[4] : window[7];
   end
@@ -243,22 +296,29 @@ module txc_huffman_decoder
   logic [9:0]  y;
   logic [18:0] repeat_count;
   logic [20:0] run_count;
+  logic [20:0] run_added;       // with a returned run length
+  logic [20:0] run_added_less;  // the same, less the block planned now
   logic        run_pending;     // run length symbol still in the symbol lookup
   logic        group_steer;     // odd column block of the group takes a delta
   logic [1:0]  previous_steer;
   logic        need_sel;
   logic [21:0] vlc_count;
   logic        vlc_overrun;     // the count passes the groups or blocks left
+  logic [22:0] overrun_limit;   // groups or blocks left less two, negative below two
   logic [4:0]  vlc_shift;
   logic        vlc_overflow;
   logic [8:0]  rank_held;
+
+  // Both run counts are formed from flops, and the plan only picks one.
+  assign run_added = run_count + ((run_value_valid && run_pending) ? {15'd0, run_value} : 21'd0);
+  assign run_added_less = run_added - 21'd1;
 
   // RECORD UNDER CONSTRUCTION
   logic        held_pred_new;
   logic        held_pred_repeat;
   logic [8:0]  held_pred_rank;
   logic        held_delta;
-  logic [3:0]  held_delta_length;
+  logic [11:0] held_delta_offset;
   logic [11:0] held_delta_code;
   logic        held_run;
   logic [11:0] held_above;
@@ -318,7 +378,7 @@ module txc_huffman_decoder
   // fields of the pushed record that the current cycle decides
   logic        delta_now;
   logic [1:0]  sel_kind_now;
-  logic [3:0]  sel_length_now;
+  logic [11:0] sel_offset_now;
   logic [11:0] sel_code_now;
   logic        run_now;
 
@@ -341,7 +401,7 @@ module txc_huffman_decoder
     vlc_shifted = {29'd0, vlc_value} << vlc_shift;
     delta_now = 1'b0;
     sel_kind_now = KIND_NONE;
-    sel_length_now = 4'd0;
+    sel_offset_now = 12'd0;
     sel_code_now = 12'd0;
     run_now = held_run;
 
@@ -381,7 +441,7 @@ module txc_huffman_decoder
                 state_next = S_A;
               end else begin
                 sel_kind_now = KIND_SELECTOR;
-                sel_length_now = second_length;
+                sel_offset_now = second_selector_offset;
                 sel_code_now = second_code[11:0];
                 complete = 1'b1;
               end
@@ -398,7 +458,7 @@ module txc_huffman_decoder
               state_next = S_A;
             end else begin
               sel_kind_now = KIND_SELECTOR;
-              sel_length_now = first_length;
+              sel_offset_now = first_selector_offset;
               sel_code_now = phase_a_code;
               complete = 1'b1;
             end
@@ -413,7 +473,7 @@ module txc_huffman_decoder
               state_next = S_A;
             end else begin
               sel_kind_now = KIND_RUN;
-              sel_length_now = first_length;
+              sel_offset_now = first_run_offset;
               sel_code_now = phase_a_code;
               run_symbol_now = 1'b1;
               complete = 1'b1;
@@ -525,10 +585,10 @@ module txc_huffman_decoder
 
   always_comb begin
     case (op_next)
-      OP_PRED: table_index_next = 2'd0;
-      OP_DELTA: table_index_next = 2'd1;
-      OP_SEL: table_index_next = 2'd2;
-      default: table_index_next = 2'd3;
+      OP_PRED: table_select_next = 4'b0001;
+      OP_DELTA: table_select_next = 4'b0010;
+      OP_SEL: table_select_next = 4'b0100;
+      default: table_select_next = 4'b1000;
     endcase
   end
 
@@ -545,10 +605,10 @@ module txc_huffman_decoder
   assign record_pred_repeat = from_plan ? plan_repeat : held_pred_repeat || repeat_now;
   assign record_pred_rank = steer_now ? rank_held : held_pred_rank;
   assign record_delta = from_plan ? 1'b0 : held_delta || delta_now;
-  assign record_delta_length = delta_now ? first_length : held_delta_length;
+  assign record_delta_offset = delta_now ? first_delta_offset : held_delta_offset;
   assign record_delta_code = delta_now ? phase_a_code : held_delta_code;
   assign record_sel_kind = from_plan ? KIND_NONE : sel_kind_now;
-  assign record_sel_length = sel_length_now;
+  assign record_sel_offset = sel_offset_now;
   assign record_sel_code = sel_code_now;
   assign record_run = from_plan ? 1'b1 : run_now;
   assign record_above = from_plan ? ((y == 10'd0) ? 12'd0 : above_entry) : held_above;
@@ -587,14 +647,14 @@ module txc_huffman_decoder
       multiplier_groups <= {1'b0, height_m1[9:1]} + 10'd1;
       op <= OP_PRED;
       pair <= 1'b0;
-      table_index <= 2'd0;
+      table_select <= {4{4'b0001}};
     end else if (halt) begin
       state <= S_STOP;
     end else begin
       state <= state_next;
       op <= op_next;
       pair <= pair_next;
-      table_index <= table_index_next;
+      table_select <= {4{table_select_next}};
 
       // slice size
       if (state == S_SETUP) begin
@@ -621,10 +681,10 @@ module txc_huffman_decoder
       // window
       if (consume) begin
         window <= pair ? window_after_second : window_after_first;
-        window_count <= window_count + (chunk_take ? 7'd16 : 7'd0) - {1'b0, consumed};
+        window_count <= pair ? count_after_second : count_after_first;
       end else begin
         window <= window_filled;
-        window_count <= window_count + (chunk_take ? 7'd16 : 7'd0);
+        window_count <= count_filled;
       end
 
       // prediction rank for the steering lookup
@@ -637,17 +697,19 @@ module txc_huffman_decoder
         vlc_count <= 22'd0;
         vlc_shift <= 5'd0;
         vlc_overflow <= 1'b0;
+        overrun_limit <= {4'd0, groups_left} - 23'd2;
       end
       if (state == S_B && op == OP_RUNLEN && phase_a_special) begin
         vlc_count <= 22'd0;
         vlc_shift <= 5'd0;
         vlc_overflow <= 1'b0;
+        overrun_limit <= {2'd0, blocks_left} - 23'd2;
       end
-      if (state == S_C && op == OP_VLC4) begin
-        vlc_overrun <= vlc_overflow || vlc_count + 22'd2 > {3'd0, groups_left};
-      end
-      if (state == S_C && op == OP_VLC7) begin
-        vlc_overrun <= vlc_overflow || vlc_count + 22'd2 > {1'b0, blocks_left};
+
+      // The groups and blocks left stand still while a count is read, so the limit is taken
+      // when the count starts and the test is a plain compare.
+      if (state == S_C && (op == OP_VLC4 || op == OP_VLC7)) begin
+        vlc_overrun <= vlc_overflow || overrun_limit[22] || vlc_count > overrun_limit[21:0];
       end
       if (vlc_step) begin
         vlc_count <= vlc_count | vlc_shifted[21:0];
@@ -669,13 +731,7 @@ module txc_huffman_decoder
       // run counts
       begin
         logic [20:0] run_count_next;
-        run_count_next = run_count;
-        if (plan_now && !plan_sel) begin
-          run_count_next = run_count_next - 21'd1;
-        end
-        if (run_value_valid && run_pending) begin
-          run_count_next = run_count_next + {15'd0, run_value};
-        end
+        run_count_next = (plan_now && !plan_sel) ? run_added_less : run_added;
         if (run_symbol_now) begin
           run_count_next = 21'd2;
         end
@@ -725,7 +781,7 @@ module txc_huffman_decoder
         end
         if (delta_now) begin
           held_delta <= 1'b1;
-          held_delta_length <= first_length;
+          held_delta_offset <= first_delta_offset;
           held_delta_code <= phase_a_code;
         end
         held_run <= run_now;

@@ -59,27 +59,27 @@ module txc_lane
 );
 
   // SLICE OPEN
-  // Fields are used from the open word itself in the cycle that starts the slice.
+  // The slice starts a cycle after its open word, from a register of the lane's own, so that
+  // the restart of every unit fans out from a local flop and reads the fields from flops. The
+  // input FIFO restarts with the open word itself, because the first slice word may follow it
+  // in the next cycle.
   logic        slice_start;
-  logic [9:0]  width_held;
-  logic [9:0]  height_held;
-  logic        format_held;
-  logic [31:0] line_base_held;
   logic [9:0]  width_m1;
   logic [9:0]  height_m1;
+  logic        format_held;
   logic [31:0] line_base;
 
-  assign slice_start = open_valid;
-  assign width_m1 = open_valid ? open_data[9:0] : width_held;
-  assign height_m1 = open_valid ? open_data[19:10] : height_held;
-  assign line_base = open_valid ? open_data[52:21] : line_base_held;
-
   always_ff @(posedge clk) begin
+    if (rst) begin
+      slice_start <= 1'b0;
+    end else begin
+      slice_start <= open_valid;
+    end
     if (open_valid) begin
-      width_held <= open_data[9:0];
-      height_held <= open_data[19:10];
+      width_m1 <= open_data[9:0];
+      height_m1 <= open_data[19:10];
       format_held <= open_data[20];
-      line_base_held <= open_data[52:21];
+      line_base <= open_data[52:21];
     end
   end
 
@@ -165,7 +165,7 @@ module txc_lane
   txc_input_fifo u_input (
     .clk           (clk),
     .rst           (rst),
-    .slice_start   (slice_start),
+    .slice_start   (open_valid),
     .drain         (decode_finished),
     .word_valid    (word_valid),
     .word_data     (word_data),
@@ -216,10 +216,10 @@ module txc_lane
   logic        record_pred_repeat;
   logic [8:0]  record_pred_rank;
   logic        record_delta;
-  logic [3:0]  record_delta_length;
+  logic [11:0] record_delta_offset;
   logic [11:0] record_delta_code;
   logic [1:0]  record_sel_kind;
-  logic [3:0]  record_sel_length;
+  logic [11:0] record_sel_offset;
   logic [11:0] record_sel_code;
   logic        record_run;
   logic [11:0] record_above;
@@ -243,6 +243,9 @@ module txc_lane
     .height_m1           (height_m1),
     .limit               (limit),
     .prediction_offset   (offset[0]),
+    .delta_offset        (offset[1]),
+    .selector_offset     (offset[2]),
+    .run_offset          (offset[3]),
     .steering            (steering),
     .special_valid       (special_valid),
     .special_code        (special_code),
@@ -261,10 +264,10 @@ module txc_lane
     .record_pred_repeat  (record_pred_repeat),
     .record_pred_rank    (record_pred_rank),
     .record_delta        (record_delta),
-    .record_delta_length (record_delta_length),
+    .record_delta_offset (record_delta_offset),
     .record_delta_code   (record_delta_code),
     .record_sel_kind     (record_sel_kind),
-    .record_sel_length   (record_sel_length),
+    .record_sel_offset   (record_sel_offset),
     .record_sel_code     (record_sel_code),
     .record_run          (record_run),
     .record_above        (record_above),
@@ -296,16 +299,15 @@ module txc_lane
     .rst                (rst),
     .slice_start        (slice_start),
     .halt               (halt),
-    .offset             (offset[3:1]),
     .push               (record_valid),
     .push_pred_new      (record_pred_new),
     .push_pred_repeat   (record_pred_repeat),
     .push_pred_rank     (record_pred_rank),
     .push_delta         (record_delta),
-    .push_delta_length  (record_delta_length),
+    .push_delta_offset  (record_delta_offset),
     .push_delta_code    (record_delta_code),
     .push_sel_kind      (record_sel_kind),
-    .push_sel_length    (record_sel_length),
+    .push_sel_offset    (record_sel_offset),
     .push_sel_code      (record_sel_code),
     .push_info          ({record_run, record_above, record_blocks_left, record_error,
                           record_error_stage, record_last, record_row_first, record_col_first,

@@ -88,7 +88,13 @@ module txc_lane_tables
   logic [11:0] check_code;
   logic [16:0] check_low;
   logic [16:0] check_high;
+  logic [1:0]  align_special;
+  logic [4:0]  align_length;
+  logic        align_active;
+  logic [16:0] align_low;
+  logic [16:0] align_high;
   logic [16:0] aligned;
+  logic        narrow;            // the code has no bits beyond its length
   logic        fits;
   logic [2:0][4:0] special_length;
 
@@ -142,19 +148,27 @@ module txc_lane_tables
     end
   end
 
-  // Stage two tests the aligned code against the interval of that length.
-  assign aligned = {5'd0, check_code} << (5'd16 - check_length);
-  assign fits = ({5'd0, check_code} >> check_length) == 17'd0
-                && aligned >= check_low
-                && aligned < check_high;
+  // Stage two aligns the code to the top of the window, and stage three tests it against
+  // the interval of that length.
+  always_ff @(posedge clk) begin
+    align_active <= check_active && !reg_write_valid && !rst;
+    align_special <= check_special;
+    align_length <= check_length;
+    align_low <= check_low;
+    align_high <= check_high;
+    aligned <= {5'd0, check_code} << (5'd16 - check_length);
+    narrow <= ({5'd0, check_code} >> check_length) == 17'd0;
+  end
+
+  assign fits = narrow && aligned >= align_low && aligned < align_high;
 
   always_ff @(posedge clk) begin
     if (rst || reg_write_valid) begin
       special_valid <= '0;
-    end else if (check_active && fits) begin
-      special_valid[check_special] <= 1'b1;
-      special_code[check_special] <= aligned[15:0];
-      special_length[check_special] <= check_length;
+    end else if (align_active && fits) begin
+      special_valid[align_special] <= 1'b1;
+      special_code[align_special] <= aligned[15:0];
+      special_length[align_special] <= align_length;
     end
   end
 
@@ -164,6 +178,6 @@ module txc_lane_tables
     end
   end
 
-  assign ready = !search_active && !check_active;
+  assign ready = !search_active && !check_active && !align_active;
 
 endmodule

@@ -7,18 +7,16 @@ module txc_symbol_lookup
   input  logic                    slice_start,
   input  logic                    halt,
 
-  input  logic [3:1][15:0][11:0]  offset,         // tables 1 to 3; table 0 symbols go by rank
-
   // records from the decoder
   input  logic                    push,
   input  logic                    push_pred_new,
   input  logic                    push_pred_repeat,
   input  logic [8:0]              push_pred_rank,
   input  logic                    push_delta,
-  input  logic [3:0]              push_delta_length,
+  input  logic [11:0]             push_delta_offset,
   input  logic [11:0]             push_delta_code,
   input  logic [1:0]              push_sel_kind,
-  input  logic [3:0]              push_sel_length,
+  input  logic [11:0]             push_sel_offset,
   input  logic [11:0]             push_sel_code,
   input  logic [30:0]             push_info,           // fields passed through unchanged
   output logic [1:0]              free,
@@ -72,12 +70,14 @@ module txc_symbol_lookup
   endfunction
 
   // RECORD ENTRIES
-  // Each lookup field holds the code of its symbol until the map returns the symbol.
+  // Each lookup field holds the code of its symbol until the map returns the symbol. The place
+  // offset of the code's length comes with the record, so the issue needs one add and no table
+  // lookup. Prediction symbols come as ranks.
   logic [DEPTH-1:0]           entry_pred_new;
   logic [DEPTH-1:0]           entry_pred_repeat;
   logic [DEPTH-1:0][1:0]      entry_sel_kind;
-  logic [DEPTH-1:0][3:0]      entry_delta_length;
-  logic [DEPTH-1:0][3:0]      entry_sel_length;
+  logic [DEPTH-1:0][11:0]     entry_delta_offset;
+  logic [DEPTH-1:0][11:0]     entry_sel_offset;
   logic [DEPTH-1:0][2:0][11:0] entry_word;
   logic [DEPTH-1:0][2:0]      entry_need;
   logic [DEPTH-1:0][2:0]      entry_done;
@@ -106,17 +106,17 @@ module txc_symbol_lookup
   logic [2:0]  issued;
   logic        issue_now;
   logic [1:0]  issue_field;
-  logic [1:0]  issue_table;
-  logic [11:0] issue_offset;
-  logic [11:0] issue_code;
+  logic [11:0] delta_place;
+  logic [11:0] selector_place;
+  logic [11:0] issue_place;
 
   // ISSUE AND HEAD ENTRIES
   // An entry is picked by comparing its number with the index, because a two-bit index
   // into three entries would read past the end where it is 3.
   logic [2:0]       issue_need;
   logic [1:0]       issue_sel_kind;
-  logic [3:0]       issue_delta_length;
-  logic [3:0]       issue_sel_length;
+  logic [11:0]      issue_delta_offset;
+  logic [11:0]      issue_sel_offset;
   logic [2:0][11:0] issue_word;
   logic [2:0][11:0] head_word;
   logic [2:0]       head_need;
@@ -125,8 +125,8 @@ module txc_symbol_lookup
   always_comb begin
     issue_need = '0;
     issue_sel_kind = '0;
-    issue_delta_length = '0;
-    issue_sel_length = '0;
+    issue_delta_offset = '0;
+    issue_sel_offset = '0;
     issue_word = '0;
     head_pred_new = 1'b0;
     head_pred_repeat = 1'b0;
@@ -139,8 +139,8 @@ module txc_symbol_lookup
       if (issue_entry == 2'(e)) begin
         issue_need = entry_need[e];
         issue_sel_kind = entry_sel_kind[e];
-        issue_delta_length = entry_delta_length[e];
-        issue_sel_length = entry_sel_length[e];
+        issue_delta_offset = entry_delta_offset[e];
+        issue_sel_offset = entry_sel_offset[e];
         issue_word = entry_word[e];
       end
       if (read_entry == 2'(e)) begin
@@ -165,21 +165,17 @@ module txc_symbol_lookup
     end else begin
       issue_field = 2'(FIELD_SEL);
     end
-    issue_code = (issue_field == 2'(FIELD_DELTA)) ? issue_word[FIELD_DELTA] : issue_word[FIELD_SEL];
-    if (issue_field == 2'(FIELD_DELTA)) begin
-      issue_table = 2'd1;
-    end else if (issue_sel_kind == KIND_RUN) begin
-      issue_table = 2'd3;
-    end else begin
-      issue_table = 2'd2;
-    end
 
-    // Table 0 symbols are looked up by rank, so its offsets stay out of this mux.
-    case (issue_table)
-      2'd1: issue_offset = offset[1][issue_delta_length];
-      2'd2: issue_offset = offset[2][issue_sel_length];
-      default: issue_offset = offset[3][issue_sel_length];
-    endcase
+    // Both sums are formed while the field is chosen.
+    delta_place = issue_delta_offset + issue_word[FIELD_DELTA];
+    selector_place = issue_sel_offset + issue_word[FIELD_SEL];
+    if (issue_field == 2'(FIELD_PRED)) begin
+      issue_place = issue_word[FIELD_PRED];
+    end else if (issue_field == 2'(FIELD_DELTA)) begin
+      issue_place = delta_place;
+    end else begin
+      issue_place = selector_place;
+    end
   end
 
   assign returned = map_field(map_rdata, read_field);
@@ -197,32 +193,32 @@ module txc_symbol_lookup
       run_value_valid <= 1'b0;
     end else begin
       // push
-      if (push) begin
+      // The free entry at the write index takes the record's fields in every cycle, so only
+      // the counts wait for the decoder's push.
+      if (count != 2'(DEPTH)) begin
         entry_pred_new[write_entry] <= push_pred_new;
         entry_pred_repeat[write_entry] <= push_pred_repeat;
         entry_sel_kind[write_entry] <= push_sel_kind;
-        entry_delta_length[write_entry] <= push_delta_length;
-        entry_sel_length[write_entry] <= push_sel_length;
+        entry_delta_offset[write_entry] <= push_delta_offset;
+        entry_sel_offset[write_entry] <= push_sel_offset;
         entry_word[write_entry][FIELD_PRED] <= {3'd0, push_pred_rank};
         entry_word[write_entry][FIELD_DELTA] <= push_delta_code;
         entry_word[write_entry][FIELD_SEL] <= push_sel_code;
         entry_need[write_entry] <= {push_sel_kind != KIND_NONE, push_delta, push_pred_new};
         entry_done[write_entry] <= 3'd0;
         entry_info[write_entry] <= push_info;
+      end
+      if (push) begin
         write_entry <= next_entry(write_entry);
       end
 
       // issue: place of the symbol
       place_valid <= issue_now;
       if (issue_now) begin
-        if (issue_field == 2'(FIELD_PRED)) begin
-          place <= issue_word[FIELD_PRED];
-        end else begin
-          place <= issue_offset + issue_code;
-        end
+        place <= issue_place;
         place_entry <= issue_entry;
         place_field <= issue_field;
-        place_run <= issue_field == 2'(FIELD_SEL) && issue_table == 2'd3;
+        place_run <= issue_field == 2'(FIELD_SEL) && issue_sel_kind == KIND_RUN;
       end
       if (issue_now && (pending & ~(3'd1 << issue_field)) == 3'd0) begin
         issued <= 3'd0;
