@@ -1,0 +1,193 @@
+include tools/tools.mk
+
+# SETTINGS
+THREADS := 8
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+export PLATFORM_DIR
+FLOW := build/flow
+TILE := $(FLOW)/txc_tile
+TOP := $(FLOW)/txc_top
+STAMP := scripts/stamp.sh
+RTL_FILES := $(shell python3 scripts/rtl_order.py --top txc_top)
+TILE_RTL_FILES := $(shell python3 scripts/rtl_order.py --top txc_tile)
+LAYOUT_COMMON := flow/common.tcl flow/platform.tcl flow/scan_stitch.tcl $(LAYOUT_HOOK)
+CORNERS := SS TT FF
+
+.DELETE_ON_ERROR:
+.PHONY: all FORCE ci lint bench macro-views signoff-design signoff-mutants synth-tile floorplan-tile power-tile scan-tile place-tile \
+	abstract-tile synth-top floorplan-top power-top scan-top place-top early-tile early-top \
+	check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-bad check-timing \
+	equiv equiv-tile equiv-top clean
+
+all: place-top
+
+# FILE LISTS
+# Each level reads its own RTL in dependency order. A list is rewritten only when it changes, so that adding an
+# RTL file redoes synthesis.
+define file_list
+$(1): FORCE
+	@mkdir -p $$(@D)
+	@printf '%s\n' $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call file_list,$(TILE)/rtl_files.txt,$(TILE_RTL_FILES)))
+$(eval $(call file_list,$(TOP)/rtl_files.txt,$(RTL_FILES)))
+
+# TILE SYNTHESIS
+synth-tile: $(TILE)/synth/netlist.v
+
+$(TILE)/synth.stamp: $(TILE)/rtl_files.txt FORCE
+	@$(STAMP) $@ $(TILE_RTL_FILES) $(TILE)/rtl_files.txt tools/synth.tcl flow/platform.tcl constraints/txc_tile_func.sdc
+
+$(TILE)/synth/netlist.v: $(TILE)/synth.stamp
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) txc_tile $(TILE)/synth constraints/txc_tile_func.sdc $(TILE)/rtl_files.txt \
+		> $(TILE)/synth.log 2>&1 || { tail -30 $(TILE)/synth.log; exit 1; }
+	@grep 'FLOW-040' $(TILE)/synth.log
+
+# LAYOUT STAGES
+# layout_stage DIR STAGE SCRIPT PREVIOUS ENVIRONMENT EXTRA_INPUTS
+define layout_stage
+$(1)/$(2).stamp: $(4) FORCE
+	@$$(STAMP) $$@ $(4) $(3) $$(LAYOUT_COMMON) $(6)
+
+$(1)/$(2).odb: $(1)/$(2).stamp
+	$(5) $$(LAYOUT) $(3) > $(1)/$(2).log 2>&1 || { tail -30 $(1)/$(2).log; exit 1; }
+endef
+
+TILE_ENV := DESIGN=txc_tile RESULTS=$(TILE) THREADS=$(THREADS) NETLIST=$(TILE)/synth/netlist.v \
+	SDC=constraints/txc_tile_func.sdc TOP_LAYER=M6 LAYOUT_HOOK=$(LAYOUT_HOOK)
+TILE_SDC := constraints/txc_tile_func.sdc
+
+$(eval $(call layout_stage,$(TILE),1_floorplan,flow/tile_floorplan.tcl,$(TILE)/synth/netlist.v,$(TILE_ENV),$(TILE_SDC)))
+$(eval $(call layout_stage,$(TILE),2_power,flow/tile_power.tcl,$(TILE)/1_floorplan.odb,$(TILE_ENV),$(TILE_SDC)))
+$(eval $(call layout_stage,$(TILE),3_scan,flow/scan_swap.tcl,$(TILE)/2_power.odb,$(TILE_ENV),$(TILE_SDC)))
+$(eval $(call layout_stage,$(TILE),4_place,flow/place.tcl,$(TILE)/3_scan.odb,$(TILE_ENV),$(TILE_SDC)))
+
+floorplan-tile: $(TILE)/1_floorplan.odb
+power-tile: $(TILE)/2_power.odb
+scan-tile: $(TILE)/3_scan.odb
+place-tile: $(TILE)/4_place.odb
+
+# TILE ABSTRACT
+# One session for each corner, because a model written with several corners loaded takes the slow clock-to-output.
+abstract-tile: $(foreach corner,$(CORNERS),$(TILE)/txc_tile_$(corner).lib) $(TILE)/txc_tile.lef
+
+$(TILE)/abstract.stamp: $(TILE)/4_place.odb FORCE
+	@$(STAMP) $@ $(TILE)/4_place.odb flow/tile_abstract.tcl $(LAYOUT_COMMON) $(TILE_SDC)
+
+$(TILE)/txc_tile_%.lib: $(TILE)/abstract.stamp
+	CORNER=$* TIMING_MODEL=1 $(TILE_ENV) $(LAYOUT) flow/tile_abstract.tcl \
+		> $(TILE)/abstract_$*.log 2>&1 || { tail -30 $(TILE)/abstract_$*.log; exit 1; }
+
+$(TILE)/txc_tile.lef: $(TILE)/txc_tile_SS.lib
+
+# TOP SYNTHESIS
+synth-top: $(TOP)/synth/netlist.v
+
+$(TOP)/synth.stamp: $(TOP)/rtl_files.txt $(TILE)/txc_tile_SS.lib FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(TOP)/rtl_files.txt tools/synth.tcl flow/platform.tcl \
+		constraints/txc_top_func.sdc $(TILE)/txc_tile_SS.lib
+
+$(TOP)/synth/netlist.v: $(TOP)/synth.stamp
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) txc_top $(TOP)/synth constraints/txc_top_func.sdc $(TOP)/rtl_files.txt \
+		blackbox=txc_tile lib=$(TILE)/txc_tile_SS.lib > $(TOP)/synth.log 2>&1 || { tail -30 $(TOP)/synth.log; exit 1; }
+	@grep 'FLOW-040' $(TOP)/synth.log
+
+# TOP LAYOUT
+TOP_ENV := DESIGN=txc_top RESULTS=$(TOP) THREADS=$(THREADS) NETLIST=$(TOP)/synth/netlist.v \
+	SDC=constraints/txc_top_func.sdc TOP_LAYER=M7 LAYOUT_HOOK=$(LAYOUT_HOOK) \
+	BLOCK_LEFS=$(TILE)/txc_tile.lef BLOCK_LIBS=$(TILE)/txc_tile_SS.lib
+TOP_INPUTS := constraints/txc_top_func.sdc $(TILE)/txc_tile.lef $(TILE)/txc_tile_SS.lib
+
+$(eval $(call layout_stage,$(TOP),1_floorplan,flow/top_floorplan.tcl,$(TOP)/synth/netlist.v,$(TOP_ENV),$(TOP_INPUTS)))
+$(eval $(call layout_stage,$(TOP),2_power,flow/top_power.tcl,$(TOP)/1_floorplan.odb,$(TOP_ENV),$(TOP_INPUTS)))
+$(eval $(call layout_stage,$(TOP),3_scan,flow/scan_swap.tcl,$(TOP)/2_power.odb,$(TOP_ENV),$(TOP_INPUTS)))
+$(eval $(call layout_stage,$(TOP),4_place,flow/place.tcl,$(TOP)/3_scan.odb,$(TOP_ENV),$(TOP_INPUTS)))
+
+floorplan-top: $(TOP)/1_floorplan.odb
+power-top: $(TOP)/2_power.odb
+scan-top: $(TOP)/3_scan.odb
+place-top: $(TOP)/4_place.odb
+
+# CHECKS OF THE PLACED LEVELS
+check-timing: $(TILE)/4_place.odb $(TOP)/4_place.odb
+	python3 scripts/check_timing.py $(TILE)/4_place_timing.txt $(TOP)/4_place_timing.txt
+
+check-floorplan: check-floorplan-tile check-floorplan-top
+
+check-floorplan-tile: $(TILE)/4_place.odb
+	LEVEL=txc_tile DEF=$(TILE)/4_place.def TOP_LAYER=M6 $(LAYOUT) scripts/check_floorplan.tcl
+
+check-floorplan-top: $(TOP)/4_place.odb
+	LEVEL=txc_top DEF=$(TOP)/4_place.def TOP_LAYER=M7 BLOCK_LEFS=$(TILE)/txc_tile.lef \
+		$(LAYOUT) scripts/check_floorplan.tcl
+
+# The bad floorplan must fail the check, so this target passes only when the check reports the faults.
+check-floorplan-bad:
+	@mkdir -p $(FLOW)
+	@if LEVEL=txc_tile DEF=tests/cases/bad_tile_floorplan.def TOP_LAYER=M6 $(LAYOUT) scripts/check_floorplan.tcl \
+		> $(FLOW)/check_floorplan_bad.log 2>&1; then \
+		echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@grep 'FAIL' $(FLOW)/check_floorplan_bad.log
+
+# SRAM VIEWS FOR SIGN-OFF
+# Copies of the kit's fakeram Liberty with the power groups removed and the timing unchanged.
+MACRO_VIEWS := $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x32,$(FLOW)/macros/$(macro).lib)
+macro-views: $(MACRO_VIEWS)
+
+$(FLOW)/macros/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/macro_view.py
+	@mkdir -p $(@D)
+	python3 scripts/macro_view.py $< $@
+
+# SIGN-OFF CHECKS
+signoff-design: $(MACRO_VIEWS)
+	signoff run signoff/txc_top.toml --only lock,design,bench
+
+signoff-mutants: $(MACRO_VIEWS)
+	signoff run signoff/txc_top.toml --only mutants
+
+early-tile: $(TILE)/4_place.odb $(MACRO_VIEWS)
+	signoff run signoff/txc_tile.toml --early $(TILE)/4_place.def
+
+early-top: $(TOP)/4_place.odb abstract-tile $(MACRO_VIEWS)
+	python3 scripts/bump_sources.py --check $(TOP)/4_place.def signoff/txc_top.toml
+	signoff run signoff/txc_top.toml --early $(TOP)/4_place.def
+
+# EQUIVALENCE
+equiv: equiv-tile equiv-top
+
+equiv-tile: $(TILE)/4_place.odb
+	$(EQUIVALENCE) txc_tile $(TILE)/rtl_files.txt $(TILE)/4_place.v $(TILE)/synth/stages $(TILE)/equiv
+
+equiv-top: $(TOP)/4_place.odb
+	$(EQUIVALENCE) txc_top $(TOP)/rtl_files.txt $(TOP)/4_place.v $(TOP)/synth/stages $(TOP)/equiv txc_tile
+
+# LINT
+# The kit's cell models stand in for the clock gate and the clock mux cells that the RTL instantiates.
+KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+lint:
+	verilator --lint-only --top-module txc_top -Wno-SPECIFYIGN -Wno-TIMESCALEMOD $(RTL_FILES) tb/models/*.v \
+		-v $(KIT_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v -v $(KIT_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+		-v $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	python3 scripts/rtl_order.py --check
+
+bench: signoff-design
+
+# CONTINUOUS INTEGRATION
+# Two heavy runs at most go side by side, as the machine is shared: the mutants beside the layout flow, then the
+# two early sign-off runs.
+ci: lint signoff-design
+	$(MAKE) -j2 signoff-mutants place-top
+	$(MAKE) check-timing check-floorplan check-floorplan-bad equiv
+	$(MAKE) -j2 early-tile early-top
+
+clean:
+	rm -rf $(FLOW)/txc_tile $(FLOW)/txc_top $(FLOW)/macros
+
+# BACK END STAGES
+include flow/backend.mk
+
+# PROJECT CHECKS
+include scripts/checks.mk

@@ -1,0 +1,18 @@
+source flow/corners.tcl
+read_stage_corners 6_route 1
+
+# FILLERS
+# Each threshold's cells sit in their own implant, so every flavour brings its own fillers.
+set fillers [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+filler_placement $fillers
+global_connect
+check_placement
+
+# FINAL VIEWS
+write_stage 6_final
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] $results/6_final.v
+write_sdc -map_hpins $results/6_final.sdc
+
+# FIGURES
+extract_routed_parasitics 6_final
+report_stage 6_final

@@ -1,0 +1,53 @@
+source flow/corners.tcl
+read_stage_corners 5_cts 1
+
+# SETTINGS
+set top_layer $::env(TOP_LAYER)
+# The top's designed trunk and its branches keep to M6 and M7 (CLOCK_LAYERS); nets at clock pins use the signal layers.
+set clock_layers [expr {[info exists ::env(CLOCK_LAYERS)] ? $::env(CLOCK_LAYERS) : "M2-$top_layer"}]
+set_routing_layers -signal M2-$top_layer -clock $clock_layers
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_dont_use $dont_use_cells
+
+# GLOBAL ROUTE
+# Overflow stops the stage here, because detailed routing of a crowded die does not converge.
+global_route -congestion_report_file $results/6_route_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 6_global
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup {*}[tool_options tree_repair_options]
+repair_timing -hold -hold_margin 10 {*}[tool_options tree_repair_options]
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/6_route_congestion.rpt
+check_placement
+
+# ANTENNAS
+# The kit's technology LEF carries no antenna rules, so the check must find nothing and no diodes are needed.
+set antennas [check_antennas -report_file $results/6_route_antenna.rpt]
+if {$antennas > 0} { error "$antennas antenna violations after global routing" }
+
+# DETAILED ROUTE
+detailed_route -output_drc $results/6_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer \
+  -droute_time_limit 3600 -verbose 1
+set antennas [check_antennas -report_file $results/6_route_antenna.rpt]
+
+write_stage 6_route
+
+# FIGURES
+# The router's count is kept before extraction, which refuses a layout with shorts. Extraction comes after the
+# database is written, because it drops the router's patches.
+set drc_count 0
+if {[file exists $results/6_route_drc.rpt]} {
+  set report [open $results/6_route_drc.rpt]
+  set drc_count [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+}
+set out [open $results/6_route_checks.txt w]
+puts $out "drc_violations $drc_count"
+puts $out "antenna_violations $antennas"
+close $out
+extract_routed_parasitics 6_route
+report_stage 6_route

@@ -1,0 +1,42 @@
+source flow/common.tcl
+read_stage 1_floorplan
+
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# SPINE AND CHANNEL GRID
+# Rails and M5/M6 straps feed the top's own cells, M7 straps run over the tiles onto their M6 supply pins,
+# and the M8/M9 mesh carries the bumps.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+
+# BUMP MESH
+# Bumps sit on a 50 um grid from (25, 25), VDD and VSS alternating like a chessboard. Each bump row and column
+# gets a VDD and a VSS strap with centres 5.6 um apart about the bump, so every bump lands on a strap of its own net.
+set core_origin [expr {double([[[ord::get_db_block] getCoreArea] xMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set mesh_offset [expr {22.2 - $core_origin}]
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.0 -pitch 50.0 -offset $mesh_offset -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.0 -pitch 50.0 -offset $mesh_offset -starts_with POWER
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Vias between M6 and M7 need a wider cut pitch than the tool's default to keep the V6 spacing rule.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+# Vias between M8 and M9 likewise, for their own spacing rule.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# TILE GRID
+define_pdn_grid -name tiles -macro -cells txc_tile -voltage_domains CORE
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+write_stage 2_power
