@@ -12,8 +12,12 @@ module txc_builder_bit_reader (
   input  logic [239:0] global_data,
 
   output logic [15:0]  window,            // window[0] is the next bit of the section
+  output logic [15:0]  window_length,     // equal copies of window for the two decoders
+  output logic [15:0]  window_huffman,
   output logic         window_valid,
   input  logic [4:0]   consume_count,
+  input  logic         consume_take,      // consume by consume_select instead of consume_count
+  input  logic [16:0]  consume_select,    // one-hot bit count
 
   input  logic         next_section,
   output logic [1:0]   section,
@@ -23,6 +27,8 @@ module txc_builder_bit_reader (
 
   // STATE
   logic [47:0] bits;
+  logic [47:0] bits_next;
+  logic [15:0] window_main;
   logic [5:0]  fill;
   logic [3:0]  chunk_index;
   logic [11:0] words_left;
@@ -33,13 +39,17 @@ module txc_builder_bit_reader (
   logic        active;
 
   // CHUNK SOURCE
-  // The current global word stays on global_data until its last chunk is taken, so no word
+  // The current global word stays on global_data until its last chunk is loaded, so no word
   // register is kept here; the sender must hold data stable while valid is high and ready low.
-  // Past the last word of a section the chunks are zero.
+  // One chunk is loaded ahead into a register, which keeps the word select and the wires from
+  // the dispatcher out of the window loop. Past the last word of a section the chunks are zero.
   logic        exhausted;
   logic        take;
-  logic        take_real;
+  logic        load;
+  logic        load_ready;
   logic        last_chunk;
+  logic        ahead_valid;
+  logic [15:0] ahead_chunk;
   logic [15:0] chunk;
   logic [255:0] padded;
   logic [47:0] merged;
@@ -47,17 +57,52 @@ module txc_builder_bit_reader (
 
   assign exhausted = words_left == 12'd0;
   assign last_chunk = chunk_index == 4'd14;
-  assign take_real = active && !draining && fill <= 6'd32 && !exhausted && global_valid;
-  assign take = take_real || (active && !draining && fill <= 6'd32 && exhausted);
+  assign take = active && !draining && fill <= 6'd32 && (ahead_valid || exhausted);
+  assign load_ready = !ahead_valid || take;
+  assign load = active && !draining && !exhausted && global_valid && load_ready;
   assign padded = {16'd0, global_data};
-  assign chunk = exhausted ? 16'd0 : padded[16 * chunk_index +: 16];
-  assign global_ready = active && !exhausted && (draining || (!draining && fill <= 6'd32 && last_chunk));
+  assign chunk = ahead_valid ? ahead_chunk : 16'd0;
+  assign global_ready = active && !exhausted && (draining || (load_ready && last_chunk));
+
+  always_ff @(posedge clk) begin
+    if (rst || start || cancel || next_section) begin
+      ahead_valid <= 1'b0;
+    end else if (load) begin
+      ahead_valid <= 1'b1;
+    end else if (take) begin
+      ahead_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      ahead_chunk <= padded[16 * chunk_index +: 16];
+    end
+  end
 
   assign merged = take ? (bits | ({32'd0, chunk} << fill)) : bits;
   assign fill_taken = take ? fill + 6'd16 : fill;
 
+  // SHIFT
+  logic [47:0] shifted;
+  logic [5:0]  fill_left;
+
+  always_comb begin
+    if (consume_take) begin
+      shifted = '0;
+      fill_left = '0;
+      for (int k = 0; k <= 16; k++) begin
+        shifted = shifted | ((merged >> k) & {48{consume_select[k]}});
+        fill_left = fill_left | ((fill_taken - 6'(k)) & {6{consume_select[k]}});
+      end
+    end else begin
+      shifted = merged >> consume_count;
+      fill_left = fill_taken - {1'b0, consume_count};
+    end
+  end
+
   // OUTPUTS
-  assign window = bits[15:0];
+  assign window = window_main;
   assign window_valid = section_open && fill >= 6'd16;
   assign section_open = active && !draining;
   assign all_consumed = !active;
@@ -72,9 +117,35 @@ module txc_builder_bit_reader (
     end
   end
 
+  // WINDOW COPIES
+  // The window feeds the code compares of both decoders and the builder's own fields. Each
+  // of them gets its own register copy, because the load on one set of flops made the
+  // consume and shift loop too slow; bits[15:0] then drives only the shifter.
+  always_comb begin
+    bits_next = bits;
+    if (rst || start) begin
+      bits_next = '0;
+    end else if (active) begin
+      if (cancel || next_section) begin
+        bits_next = '0;
+      end else if (!draining) begin
+        bits_next = shifted;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_main <= bits_next[15:0];
+    window_length <= bits_next[15:0];
+    window_huffman <= bits_next[15:0];
+  end
+
+  always_ff @(posedge clk) begin
+    bits <= bits_next;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      bits <= '0;
       fill <= '0;
       chunk_index <= '0;
       words_left <= '0;
@@ -85,7 +156,6 @@ module txc_builder_bit_reader (
       active <= 1'b0;
       section <= 2'd3;
     end else if (start) begin
-      bits <= '0;
       fill <= '0;
       chunk_index <= '0;
       words_left <= section_words[11:0];
@@ -101,7 +171,6 @@ module txc_builder_bit_reader (
       end
 
       if (cancel || next_section) begin
-        bits <= '0;
         fill <= '0;
         chunk_index <= '0;
         draining <= 1'b1;
@@ -118,9 +187,8 @@ module txc_builder_bit_reader (
           end
         end
       end else begin
-        bits <= merged >> consume_count;
-        fill <= fill_taken - {1'b0, consume_count};
-        if (take_real) begin
+        fill <= fill_left;
+        if (load) begin
           chunk_index <= last_chunk ? 4'd0 : chunk_index + 4'd1;
         end
       end

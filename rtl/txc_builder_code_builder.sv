@@ -69,11 +69,24 @@ module txc_builder_code_builder (
   logic [11:0] offset_now;
   logic        over_now;
 
-  assign count_now = counts[step];
   assign code_end = code + {7'd0, count_now};
   assign offset_now = base_held + {1'b0, rank} - code[11:0];
   assign over_now = code_end > (18'd2 << step);
   assign ready = !running;
+
+  // The count of the next length is read a cycle ahead, to keep the count select out of the
+  // code add and the oversubscription compare. A build may start while the last addition is
+  // applied, so that addition is forwarded into the first count.
+  always_ff @(posedge clk) begin
+    if (build && !running) begin
+      count_now <= counts[0];
+      if (add_held && add_index == 4'd0) begin
+        count_now <= counts[0] + amount_held;
+      end
+    end else begin
+      count_now <= counts[4'(step + 4'd1)];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || cancel) begin

@@ -13,7 +13,8 @@ module txc_builder_huffman_decoder (
 
   input  logic [15:0]      window,
   input  logic             window_valid,
-  output logic [4:0]       consume_count,
+  output logic             consume_take,      // the window moves by the one-hot consume_select
+  output logic [16:0]      consume_select,
 
   input  logic [719:0]     slot_rows,
   input  logic [151:0]     builder_limits,
@@ -82,14 +83,29 @@ module txc_builder_huffman_decoder (
   assign request_ready = window_valid && !hold;
   assign accept = request_valid && request_ready;
 
+  // BIT CONSUMPTION
+  // The bit reader selects its next window by a one-hot length taken straight from the
+  // compares, because encoding the length and shifting by it did not fit the cycle.
+  logic [16:1] first_below;
+
   always_comb begin
-    consume_count = '0;
-    if (accept) begin
-      if (request_raw) begin
-        consume_count = 5'd8;
-      end else if (code_found) begin
-        consume_count = code_length;
+    for (int l = 1; l <= 16; l++) begin
+      first_below[l] = below[l];
+      for (int k = 1; k < l; k++) begin
+        first_below[l] = first_below[l] & !below[k];
       end
+    end
+  end
+
+  assign consume_take = accept;
+
+  always_comb begin
+    consume_select = '0;
+    if (request_raw) begin
+      consume_select[8] = 1'b1;
+    end else begin
+      consume_select[0] = !code_found;
+      consume_select[16:1] = first_below;
     end
   end
 

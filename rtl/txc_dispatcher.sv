@@ -37,11 +37,11 @@ module txc_dispatcher
   input  logic [TILES-1:0][LANES-1:0] tile_lane_credit,
   input  logic [TILES-1:0][LANES-1:0] tile_lane_done,
   output logic [TILES-1:0] feed_valid,
-  output logic [2:0] feed_op,
-  output logic [2:0] feed_lane,
-  output logic [11:0] feed_addr,
-  output logic feed_last,
-  output logic [255:0] feed_data,
+  output logic [TILES-1:0][2:0] feed_op,
+  output logic [TILES-1:0][2:0] feed_lane,
+  output logic [TILES-1:0][11:0] feed_addr,
+  output logic [TILES-1:0] feed_last,
+  output logic [TILES-1:0][255:0] feed_data,
 
   // STATUS
   output logic [7:0] error_pulse,
@@ -597,6 +597,12 @@ module txc_dispatcher
   // FEED REGISTER
   logic [TILES-1:0] feed_valid_next;
   logic [2:0] stream_tile;
+  logic [TILES-1:0] send_valid;
+  logic [2:0] send_op;
+  logic [2:0] send_lane;
+  logic [11:0] send_addr;
+  logic send_last;
+  logic [255:0] send_data;
 
   assign stream_tile = send_open ? eval_tile : decision_entry.tile;
 
@@ -613,25 +619,50 @@ module txc_dispatcher
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      feed_valid <= '0;
+      send_valid <= '0;
     end else begin
-      feed_valid <= feed_valid_next & {TILES{~rst_early}};
+      send_valid <= feed_valid_next & {TILES{~rst_early}};
     end
   end
 
   always_ff @(posedge clk) begin
     if (builder_took) begin
-      feed_op <= builder_feed_op;
-      feed_lane <= 3'd0;
-      feed_addr <= builder_feed_addr;
-      feed_last <= 1'b0;
-      feed_data <= builder_feed_data;
+      send_op <= builder_feed_op;
+      send_lane <= 3'd0;
+      send_addr <= builder_feed_addr;
+      send_last <= 1'b0;
+      send_data <= builder_feed_data;
     end else if (send_word || send_open) begin
-      feed_op <= send_open ? FEED_SLICE_OPEN : FEED_SLICE_WORD;
-      feed_lane <= send_open ? eval_lane : decision_entry.lane;
-      feed_addr <= 12'd0;
-      feed_last <= send_word & decision_last;
-      feed_data <= send_open ? {199'd0, decision_payload[56:0]} : {16'd0, decision_payload};
+      send_op <= send_open ? FEED_SLICE_OPEN : FEED_SLICE_WORD;
+      send_lane <= send_open ? eval_lane : decision_entry.lane;
+      send_addr <= 12'd0;
+      send_last <= send_word & decision_last;
+      send_data <= send_open ? {199'd0, decision_payload[56:0]} : {16'd0, decision_payload};
+    end
+  end
+
+  // TILE FEED COPIES
+  // Every tile has its own copy of the feed word, so that placement can put it beside the tile;
+  // one shared register cannot reach all six tiles within a cycle. The copy delays every
+  // operation by one cycle and keeps the spacing of SLICE_WORD and MAP_WRITE as sent. The valid
+  // is also held low while the tile reports feed_ready low.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      feed_valid <= '0;
+    end else begin
+      feed_valid <= send_valid & tile_feed_ready & {TILES{~rst_early}};
+    end
+  end
+
+  for (genvar t = 0; t < TILES; t++) begin : g_feed_copy
+    always_ff @(posedge clk) begin
+      if (send_valid[t]) begin
+        feed_op[t] <= send_op;
+        feed_lane[t] <= send_lane;
+        feed_addr[t] <= send_addr;
+        feed_last[t] <= send_last;
+        feed_data[t] <= send_data;
+      end
     end
   end
 

@@ -79,10 +79,13 @@ module txc_table_builder
 
   // BIT READER
   logic [15:0] window;
+  logic [15:0] window_length;
+  logic [15:0] window_huffman;
   logic        window_valid;
   logic [4:0]  consume_count;
   logic [4:0]  length_consume;
-  logic [4:0]  huffman_consume;
+  logic        huffman_take;
+  logic [16:0] huffman_select;
   logic [4:0]  field_consume;
   logic        next_section;
   logic [1:0]  section;
@@ -90,7 +93,7 @@ module txc_table_builder
   logic        all_consumed;
   logic        reader_cancel;
 
-  assign consume_count = length_consume | huffman_consume | field_consume;
+  assign consume_count = length_consume | field_consume;
 
   txc_builder_bit_reader u_bit_reader (
     .clk          (clk),
@@ -102,8 +105,12 @@ module txc_table_builder
     .global_ready (global_ready),
     .global_data  (global_data),
     .window       (window),
+    .window_length(window_length),
+    .window_huffman(window_huffman),
     .window_valid (window_valid),
     .consume_count(consume_count),
+    .consume_take (huffman_take),
+    .consume_select(huffman_select),
     .next_section (next_section),
     .section      (section),
     .section_open (section_open),
@@ -197,7 +204,7 @@ module txc_table_builder
     .done         (length_done),
     .error        (length_error),
     .symbol_count (symbol_count),
-    .window       (window),
+    .window       (window_length),
     .window_valid (window_valid),
     .consume_count(length_consume),
     .count_clear  (count_clear),
@@ -320,9 +327,10 @@ module txc_table_builder
     .request_raw    (request_raw),
     .request_ready  (request_ready),
     .hold           (decoder_hold),
-    .window         (window),
+    .window         (window_huffman),
     .window_valid   (window_valid),
-    .consume_count  (huffman_consume),
+    .consume_take   (huffman_take),
+    .consume_select (huffman_select),
     .slot_rows      (slot_rows),
     .builder_limits (limits),
     .builder_offsets(lookup_offsets),
@@ -461,6 +469,25 @@ module txc_table_builder
     end
   end
   assign history_field = window[12:0];
+
+  // HISTORY LIMIT
+  // Table 2 may hold at most selector count + history size + 1 symbols. The least history size
+  // that allows its symbol count is kept in a register, clamped to 0..127, so that the check on
+  // the history field is one short compare; fields over 64 fail on their own.
+  logic [11:0] history_excess;
+  logic [6:0]  history_limit;
+
+  assign history_excess = {1'b0, selector_symbols} - {1'b0, selector_count} - 12'd1;
+
+  always_ff @(posedge clk) begin
+    if (history_excess[11]) begin
+      history_limit <= '0;
+    end else if (history_excess[10:7] != 4'd0) begin
+      history_limit <= 7'h7F;
+    end else begin
+      history_limit <= history_excess[6:0];
+    end
+  end
   assign run_symbol = {1'b0, selector_count} + {5'd0, history_size};
   assign run_rank = selector_symbols == 11'(run_symbol + 12'd1) && last_used ? last_rank : 11'h7FF;
 
@@ -691,7 +718,7 @@ module txc_table_builder
     end
     if (state == SLICE_TABLE && step == TABLE_HISTORY && window_valid &&
         (history_field == 13'd0 || history_field > 13'd64 ||
-         {2'd0, selector_symbols} > {2'd0, selector_count} + history_field + 13'd1)) begin
+         history_limit > history_field[6:0])) begin
       fail = 1'b1;
     end
   end

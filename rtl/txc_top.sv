@@ -111,11 +111,11 @@ module txc_top
   logic [TILES-1:0][LANES-1:0] tile_lane_credit;
   logic [TILES-1:0][LANES-1:0] tile_lane_done;
   logic [TILES-1:0] feed_valid;
-  logic [2:0] feed_op;
-  logic [2:0] feed_lane;
-  logic [11:0] feed_addr;
-  logic feed_last;
-  logic [255:0] feed_data;
+  logic [TILES-1:0][2:0] feed_op;
+  logic [TILES-1:0][2:0] feed_lane;
+  logic [TILES-1:0][11:0] feed_addr;
+  logic [TILES-1:0] feed_last;
+  logic [TILES-1:0][255:0] feed_data;
   logic [7:0] stream_error;
   logic [TILES-1:0] tiles_loaded;
   logic dispatcher_stalled;
@@ -245,11 +245,11 @@ module txc_top
     .ring_rst_n(ring_rst_n),
     .tile_id(3'd0),
     .feed_valid(feed_valid[0]),
-    .feed_op(feed_op),
-    .feed_lane(feed_lane),
-    .feed_addr(feed_addr),
-    .feed_last(feed_last),
-    .feed_data(feed_data),
+    .feed_op(feed_op[0]),
+    .feed_lane(feed_lane[0]),
+    .feed_addr(feed_addr[0]),
+    .feed_last(feed_last[0]),
+    .feed_data(feed_data[0]),
     .feed_ready(tile_feed_ready[0]),
     .lane_credit(tile_lane_credit[0]),
     .lane_done(tile_lane_done[0]),
@@ -279,11 +279,11 @@ module txc_top
     .ring_rst_n(ring_rst_n),
     .tile_id(3'd1),
     .feed_valid(feed_valid[1]),
-    .feed_op(feed_op),
-    .feed_lane(feed_lane),
-    .feed_addr(feed_addr),
-    .feed_last(feed_last),
-    .feed_data(feed_data),
+    .feed_op(feed_op[1]),
+    .feed_lane(feed_lane[1]),
+    .feed_addr(feed_addr[1]),
+    .feed_last(feed_last[1]),
+    .feed_data(feed_data[1]),
     .feed_ready(tile_feed_ready[1]),
     .lane_credit(tile_lane_credit[1]),
     .lane_done(tile_lane_done[1]),
@@ -313,11 +313,11 @@ module txc_top
     .ring_rst_n(ring_rst_n),
     .tile_id(3'd2),
     .feed_valid(feed_valid[2]),
-    .feed_op(feed_op),
-    .feed_lane(feed_lane),
-    .feed_addr(feed_addr),
-    .feed_last(feed_last),
-    .feed_data(feed_data),
+    .feed_op(feed_op[2]),
+    .feed_lane(feed_lane[2]),
+    .feed_addr(feed_addr[2]),
+    .feed_last(feed_last[2]),
+    .feed_data(feed_data[2]),
     .feed_ready(tile_feed_ready[2]),
     .lane_credit(tile_lane_credit[2]),
     .lane_done(tile_lane_done[2]),
@@ -347,11 +347,11 @@ module txc_top
     .ring_rst_n(ring_rst_n),
     .tile_id(3'd3),
     .feed_valid(feed_valid[3]),
-    .feed_op(feed_op),
-    .feed_lane(feed_lane),
-    .feed_addr(feed_addr),
-    .feed_last(feed_last),
-    .feed_data(feed_data),
+    .feed_op(feed_op[3]),
+    .feed_lane(feed_lane[3]),
+    .feed_addr(feed_addr[3]),
+    .feed_last(feed_last[3]),
+    .feed_data(feed_data[3]),
     .feed_ready(tile_feed_ready[3]),
     .lane_credit(tile_lane_credit[3]),
     .lane_done(tile_lane_done[3]),
@@ -381,11 +381,11 @@ module txc_top
     .ring_rst_n(ring_rst_n),
     .tile_id(3'd4),
     .feed_valid(feed_valid[4]),
-    .feed_op(feed_op),
-    .feed_lane(feed_lane),
-    .feed_addr(feed_addr),
-    .feed_last(feed_last),
-    .feed_data(feed_data),
+    .feed_op(feed_op[4]),
+    .feed_lane(feed_lane[4]),
+    .feed_addr(feed_addr[4]),
+    .feed_last(feed_last[4]),
+    .feed_data(feed_data[4]),
     .feed_ready(tile_feed_ready[4]),
     .lane_credit(tile_lane_credit[4]),
     .lane_done(tile_lane_done[4]),
@@ -415,11 +415,11 @@ module txc_top
     .ring_rst_n(ring_rst_n),
     .tile_id(3'd5),
     .feed_valid(feed_valid[5]),
-    .feed_op(feed_op),
-    .feed_lane(feed_lane),
-    .feed_addr(feed_addr),
-    .feed_last(feed_last),
-    .feed_data(feed_data),
+    .feed_op(feed_op[5]),
+    .feed_lane(feed_lane[5]),
+    .feed_addr(feed_addr[5]),
+    .feed_last(feed_last[5]),
+    .feed_data(feed_data[5]),
     .feed_ready(tile_feed_ready[5]),
     .lane_credit(tile_lane_credit[5]),
     .lane_done(tile_lane_done[5]),
