@@ -1,2 +1,8 @@
 # Every stage aims its repairs and reports at the sign-off timing of the same constraints.
 set_signoff_aim
+
+# CLOCK TREE AND REPAIR OPTIONS
+# The tree is built without a skew target, and the repairs behind it keep registers and tree cells where they
+# stand; without that a repair moved a leaf's registers and took its latency from 200 to 352 ps.
+set ::tree_options {-max_skew 0}
+set ::tree_repair_options {-skip_placing_again}
