@@ -60,11 +60,14 @@ proc report_stage {name} {
     report_clock_latency -corner $corner_name -digits 1 >> $file
     report_clock_skew -corner $corner_name -digits 1 >> $file
   }
-  # Clock arrival at the tiles' pins, where the top's tree ends.
+  # Clock arrival at the pins of hardened blocks, where the top's tree ends.
   set out [open $file a]
-  foreach pin [get_pins -quiet {u_tile*/clk}] {
-    with_output_to_variable text [list report_arrival -digits 1 $pin]
-    puts $out "[get_full_name $pin] [string trim $text]"
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst findITerm clk] eq "NULL" || [string match fakeram* [[$inst getMaster] getName]]} continue
+    foreach corner_name $::repair_corners {
+      with_output_to_variable text [list report_arrival -scene $corner_name -digits 1 [get_pins [$inst getName]/clk]]
+      puts $out "$corner_name [$inst getName]/clk [string trim $text]"
+    }
   }
   close $out
   report_design_area >> $file

@@ -8,6 +8,7 @@ set_routing_layers -signal M2-$::env(TOP_LAYER)
 set_dont_use $dont_use_cells
 set_wire_rc -clock -layer M7
 
+# PROCEDURES
 proc instance {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} { error "no instance $name" }
