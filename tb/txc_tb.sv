@@ -40,6 +40,9 @@ module txc_tb;
   localparam logic [5:0] OP_MEASURE = 6'h14;
   localparam logic [5:0] OP_SCAN = 6'h15;
   localparam logic [5:0] OP_RING_FIRST = 6'h16;
+  localparam logic [5:0] OP_FULL_LANES = 6'h17;
+  localparam logic [5:0] OP_CAPTURE_RING = 6'h18;
+  localparam logic [5:0] OP_RING_READ_PAIR = 6'h19;
 
   // POOL SLICE FLAGS
   localparam int FLAG_MEASURED = 0;
@@ -48,6 +51,8 @@ module txc_tb;
   localparam int POOL_TAGS = 24;          // tags 0 to 23 are given out by the source
   localparam int OPEN_SCAN = 256;
   localparam int SPACE_DELAY = 32;        // cycles from a tag's last word to its space bit
+  localparam int SPACE_STALL = 64;        // cycles a word presented under its space bit may wait
+  localparam int FULL_TIMEOUT = 3000;     // cycles for every open lane to fill while L2 is held
 
   // DUT PORTS
   logic clk = 1'b0;
@@ -243,6 +248,7 @@ module txc_tb;
   int open_position = 0;
   int gap_percent = 0;
   int l2_low_percent = 0;
+  bit space_strict = 1'b0;                // pool words presented under their space bit must go
   longint words_accepted = 0;
 
   // WORKLOAD WINDOW
@@ -579,6 +585,49 @@ module txc_tb;
     end
   end
 
+  // SPACE OF FULL LANES
+  // In the strict steps no file loads and nothing else holds the stream, so a pool data word,
+  // which is only presented while its space bit is high, must never wait on its lane's FIFO.
+  int space_stall_cycles = 0;
+
+  always @(posedge clk) begin : full_lane_space
+    if (space_strict && presenter >= 0 && !presenting_open && stream_in_valid === 1'b1
+        && stream_in_ready !== 1'b1)
+      space_stall_cycles++;
+    else
+      space_stall_cycles = 0;
+    if (space_stall_cycles == SPACE_STALL)
+      fail($sformatf("a word of tag %0d presented under stream_in_space waited %0d cycles", stream_in_data[252:248],
+                     SPACE_STALL));
+  end
+
+  // Waits until the given number of pool slices are open, each with words left to send, and
+  // the lane of every one is full, as its space bit shows.
+  task automatic wait_full_lanes(input int count);
+    longint started;
+    bit full;
+    started = cycle;
+    full = 1'b0;
+    while (!full && cycle - started < FULL_TIMEOUT) begin
+      @(negedge clk);
+      full = pending_open.size() == 0 && active_slices.size() == count;
+      foreach (active_slices[i])
+        if (stream_in_space[pool_tag[active_slices[i]]] !== 1'b0)
+          full = 1'b0;
+    end
+    if (!full) begin
+      fail($sformatf("%0d lanes not full %0d cycles after L2 stopped taking lines (%0d slices open, %0d not open)",
+                     count, FULL_TIMEOUT, active_slices.size(), pending_open.size()));
+      foreach (active_slices[i])
+        if (stream_in_space[pool_tag[active_slices[i]]] !== 1'b0)
+          $display("BENCH tag %0d: space high, %0d of %0d words sent", pool_tag[active_slices[i]],
+                   pool_sent[active_slices[i]], pool_words[active_slices[i]]);
+    end
+    else
+      $display("BENCH %0d lanes full, every space bit low, after %0d cycles", active_slices.size(), cycle - started);
+    last_progress = cycle;
+  endtask
+
   // L2 WRITE CHECK
   bit held_valid = 1'b0;
   logic [31:0] held_address;
@@ -736,6 +785,7 @@ module txc_tb;
 
   // RING DRIVER AND MONITOR
   longint ring_release_cycle = 0;         // first ring edge that saw ring_rst_n high
+  bit ring_capture = 1'b0;                // the ring runs on clk in capture mode
   logic [7:0] ring_received [$];
   longint ring_received_cycle [$];
   int ring_expected = 0;
@@ -760,7 +810,7 @@ module txc_tb;
     if (ring_rst_n === 1'b1 && ring_high_edges > 4 && $isunknown(ring_out_valid))
       fail("unknown ring_out_valid after reset");
 
-    if (ring_out_valid === 1'b1 && !ring_reset_window && ring_reset_acted) begin
+    if (ring_out_valid === 1'b1 && !ring_reset_window && ring_reset_acted && !ring_capture) begin
       if (ring_expected == 0)
         fail($sformatf("unexpected ring byte %02h", ring_out_data));
       else begin
@@ -823,6 +873,28 @@ module txc_tb;
                      address, bytes_in[0], bytes_in[1], bytes_out[0] | 8'h08, bytes_out[1]));
       ok = 1'b0;
     end
+  endtask
+
+  // Two reads in back-to-back packets, each checked against its expected value.
+  task automatic ring_read_pair(input logic [31:0] first, input logic [31:0] second, input logic [15:0] expected);
+    logic [7:0] bytes_out [6];
+    logic [7:0] bytes_in [6];
+    bit ok;
+    bytes_out[0] = {1'b0, first[18:16], 4'b0000};
+    bytes_out[1] = first[15:8];
+    bytes_out[2] = 8'h00;
+    bytes_out[3] = {1'b0, second[18:16], 4'b0000};
+    bytes_out[4] = second[15:8];
+    bytes_out[5] = 8'h00;
+    ring_transfer(bytes_out, 6, bytes_in, ok);
+    if (!ok)
+      return;
+    for (int p = 0; p < 2; p++)
+      if (bytes_in[3*p] !== (bytes_out[3*p] | 8'h08) || bytes_in[3*p+1] !== bytes_out[3*p+1]
+          || bytes_in[3*p+2] !== expected[8*p +: 8])
+        fail($sformatf("ring read stop %0d address %02h returned %02h %02h %02h, expected %02h %02h %02h",
+                       bytes_out[3*p][6:4], bytes_out[3*p+1], bytes_in[3*p], bytes_in[3*p+1], bytes_in[3*p+2],
+                       bytes_out[3*p] | 8'h08, bytes_out[3*p+1], expected[8*p +: 8]));
   endtask
 
   function automatic void check_write_return(input logic [7:0] sent [3], input logic [7:0] back [3],
@@ -960,6 +1032,65 @@ module txc_tb;
     while (ring_cycle < ring_release_cycle + RING_SERVED)
       @(negedge ring_clk);
     ring_check(field, expectation);
+  endtask
+
+  // Capture mode (test_mode high, scan_en low) clocks every ring stop with clk, so the packet
+  // is sent and collected on clk while ring_clk keeps running. Bytes must return after the
+  // same eight stages as in functional mode.
+  task automatic ring_capture_read(input logic [31:0] field, input logic [7:0] expected);
+    logic [7:0] bytes_out [3];
+    logic [7:0] received [$];
+    longint sent_cycle;
+    longint received_cycle [$];
+    bytes_out[0] = {1'b0, field[18:16], 4'b0000};
+    bytes_out[1] = field[15:8];
+    bytes_out[2] = 8'h00;
+    @(negedge clk);
+    ring_capture = 1'b1;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    repeat (16) @(negedge clk);
+
+    sent_cycle = cycle;
+    for (int i = 0; i < 3; i++) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = bytes_out[i];
+      @(negedge clk);
+      if (ring_out_valid === 1'b1) begin
+        received.push_back(ring_out_data);
+        received_cycle.push_back(cycle);
+      end
+    end
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    repeat (4 * RING_LATENCY) begin
+      @(negedge clk);
+      if (ring_out_valid === 1'b1) begin
+        received.push_back(ring_out_data);
+        received_cycle.push_back(cycle);
+      end
+    end
+
+    if (received.size() != 3)
+      fail($sformatf("capture-mode ring read stop %0d address %02h: %0d bytes returned, expected 3",
+                     field[18:16], field[15:8], received.size()));
+    else begin
+      for (int i = 0; i < 3; i++)
+        if (received_cycle[i] - sent_cycle - i != RING_LATENCY)
+          fail($sformatf("capture-mode ring byte %0d returned after %0d cycles, expected %0d", i,
+                         received_cycle[i] - sent_cycle - i, RING_LATENCY));
+      if (received[0] !== (bytes_out[0] | 8'h08) || received[1] !== bytes_out[1] || received[2] !== expected)
+        fail($sformatf("capture-mode ring read returned %02h %02h %02h, expected %02h %02h %02h", received[0],
+                       received[1], received[2], bytes_out[0] | 8'h08, bytes_out[1], expected));
+      else
+        $display("BENCH capture-mode ring read stop %0d address %02h = %02h", field[18:16], field[15:8],
+                 received[2]);
+    end
+
+    test_mode = 1'b0;
+    repeat (8) @(posedge ring_clk);
+    ring_capture = 1'b0;
+    last_progress = cycle;
   endtask
 
   // Finds the one lane of a tile that reports an error, checks its class and count, clears it.
@@ -1306,6 +1437,23 @@ module txc_tb;
 
         OP_SCAN: begin
           scan_modes(int'(a), int'(b));
+          index++;
+        end
+
+        OP_FULL_LANES: begin
+          space_strict = a[0];
+          if (a[1])
+            wait_full_lanes(int'(a[15:8]));
+          index++;
+        end
+
+        OP_CAPTURE_RING: begin
+          ring_capture_read(a, b[7:0]);
+          index++;
+        end
+
+        OP_RING_READ_PAIR: begin
+          ring_read_pair(a, b, command_data(index)[15:0]);
           index++;
         end
 

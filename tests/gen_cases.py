@@ -39,6 +39,9 @@ RING_RAW = 0x13
 MEASURE = 0x14
 SCAN = 0x15
 RING_FIRST = 0x16
+FULL_LANES = 0x17
+CAPTURE_RING = 0x18
+RING_READ_PAIR = 0x19
 
 # POOL SLICE FLAGS AND CONDITIONS
 MEASURED = 1
@@ -133,6 +136,15 @@ class Case:
         # The first read after a ring reset is refused; it is repeated once every access is served.
         # Only the top stop sees the packet early enough to hold no fresh copy for certain.
         self.command(RING_FIRST, (stop << 16) | (address << 8), (0xFF << 8) | value)
+
+    def ring_read_pair(self, first, second):
+        # first and second are (stop, address, value); both packets go back to back.
+        self.command(RING_READ_PAIR, (first[0] << 16) | (first[1] << 8), (second[0] << 16) | (second[1] << 8),
+                     first[2] | (second[2] << 8))
+
+    def capture_read(self, stop, address, value):
+        # Read in capture mode, where every ring stop runs on clk.
+        self.command(CAPTURE_RING, (stop << 16) | (address << 8), value)
 
     def ring_print(self, stop, address):
         self.ring_read(stop, address, mode=2)
@@ -588,12 +600,36 @@ def errors(case):
     case.wait_done(label)
     label += 1
 
-    more_background(20)
+    more_background(8)
     case.wait_sent()
-    case.lane_error(0, 0)
-    for tile in range(1, TILES):
-        case.lane_error(tile, 0)
     case.expect_stream_err()
+
+    # COUNT_OVERRUN IN EVERY LANE
+    # All open words go first, so that each of the 24 slices holds its own lane. Every lane
+    # register of every tile must then show this one error, which also shows that the
+    # background traffic left no error behind.
+    case.note(label)
+    every = case.file(8, ALL_TILES, 24, 20, 4)
+    every_pieces = [cut_slice(case, every, 8, 8, 2 + 2 * (index % 3), overrun_repeat) for index in range(MAX_LANES)]
+    every_code = enc.encode_file(every, every_pieces)
+    case.load(every_code)
+    every_words = [enc.slice_words(slice_code, tag) for tag, slice_code in enumerate(every_code['slices'])]
+    for words in every_words:
+        case.send_words(words[:1], label)
+    for words in every_words:
+        case.send_words(words[1:], label)
+    case.wait_done(label)
+    overrun_entry = (1 << 3) | model.LANE_ERR_COUNT_OVERRUN
+    # A register copy on the ring may be eight ring cycles old.
+    case.idle(100)
+    for tile in range(TILES):
+        for lane in range(0, LANES, 2):
+            case.ring_read_pair((stop_of(tile), REG_LANE_ERR + lane, overrun_entry),
+                                (stop_of(tile), REG_LANE_ERR + lane + 1, overrun_entry))
+    result = case.model_now()
+    if [r['error'] for r in result['slices'][-MAX_LANES:]] != [model.LANE_ERR_COUNT_OVERRUN] * MAX_LANES:
+        raise RuntimeError('errors: a slice of the every-lane step does not overrun')
+    label += 1
     case.end_segment()
 
 
@@ -852,6 +888,9 @@ def ring(case):
         case.ring_read(stop_of(2), address, value)
     for lane in range(LANES):
         case.ring_read(stop_of(2), REG_LANE_ERR + lane, 0)
+    case.capture_read(TOP, REG_ID, 0xC7)
+    case.capture_read(stop_of(0), REG_FILE, 0x00)
+    case.ring_read(TOP, REG_ID, 0xC7)
 
     # ONE FILE PER TILE, FOUND THROUGH EACH STOP
     codes = []
@@ -927,7 +966,8 @@ def backpressure(case):
     pieces = [case.image_slice(file, case.rng.choice((8, 16, 24)), case.rng.choice((4, 8, 12)),
                                case.rng.choice(('mixed', 'random', 'flat')), fmt=index % 2)
               for index in range(90)]
-    code = enc.encode_file(file, pieces)
+    dense = [case.image_slice(file, 24, 12, 'random', fmt=index % 2) for index in range(32)]
+    code = enc.encode_file(file, pieces + dense)
     case.mode(40, 20)
     case.load(code)
     case.note(1)
@@ -936,10 +976,31 @@ def backpressure(case):
     case.wait_sent()
     case.note(2)
     case.mode(85, 60)
-    for slice_code in code['slices'][45:]:
+    for slice_code in code['slices'][45:90]:
         case.pool(slice_code)
     case.wait_sent()
     case.mode(0, 0)
+    case.expect_stream_err()
+
+    # SPACE OF FULL LANES
+    # L2 takes nothing while one slice per lane is sent, every tag in turn, so that every lane
+    # input FIFO fills. Each space bit must fall in time to keep its words off the port.
+    case.wait_done(0)
+    for episode, first in enumerate((0, LANES * TILES)):
+        case.note(3 + episode)
+        case.command(FULL_LANES, 1)
+        case.mode(100, 0)
+        tags = list(range(first, min(32, first + LANES * TILES)))
+        for tag in tags:
+            slice_code = code['slices'][90 + tag]
+            if len(slice_code['payloads']) < 16:
+                raise RuntimeError('backpressure: a slice for a full lane has only %d words' % len(slice_code['payloads']))
+            case.pool(slice_code, tag=tag, label=3 + episode)
+        case.command(FULL_LANES, 3 | (len(tags) << 8))
+        case.mode(0, 0)
+        case.wait_sent()
+        case.wait_done(3 + episode)
+        case.command(FULL_LANES, 0)
     case.expect_stream_err()
     case.end_segment()
 
