@@ -29,7 +29,8 @@ corrupts the output, and a moderate one costs margin or throughput only.
        rank, ranks of the repeat, run and escape symbols), and the map read
        follows the loop.
      - bench run ``all_delta``, one block in four cycles per lane, and placed
-       timing of the lane at SS (planned)
+       timing of the tile at SS (``make check-timing``, open in
+       ``signoff/pending``)
    * - R2
      - The stream is in order and a lane buffers two words. A 25th slice
        opened while all 24 lanes are mid-slice deadlocks the dispatcher.
@@ -99,7 +100,7 @@ corrupts the output, and a moderate one costs margin or throughput only.
        about 80 um, die about 766 x 383 um, all recomputed from the trial
        synthesis.
      - trial synthesis and placement, then the utilization and floorplan
-       check on the placed tile (planned)
+       check on the placed tile (``make check-floorplan``)
    * - R8
      - 400 ps in the top and 220 ps in a tile are 620 ps nominal and 651 ps
        with a 5% late derate, over 650. With the tiles branching early, east
@@ -109,8 +110,9 @@ corrupts the output, and a moderate one costs margin or throughput only.
      - At most 600 ps nominal (380 ps to a tile pin including its gate,
        210 ps inside), 30 + 35 ps nominal skew, and a long common trunk to the
        spine centre. The derated figures are reported by script.
-     - insertion and skew script on the routed levels at SS with OCV and at
-       FF (planned)
+     - insertion and skew script (``make check-insertion``) on the levels
+       with their clock trees at SS with OCV and at FF (planned, the flow's
+       trees are not built yet)
    * - R9
      - With the map read in the loop, its address needed a division by
        eleven in the loop's first cycle, about 1,000 ps against 833.
@@ -118,8 +120,8 @@ corrupts the output, and a moderate one costs margin or throughput only.
      - The map is packed by columns (word from place bits 7:0, field from bits
        11:8) and loaded by read-modify-write, so there is no division. With
        R1 the map read is outside the loop anyway.
-     - placed timing of the lane at SS (planned), and bench run ``table_masks``,
-       map entries checked through decoding
+     - placed timing of the tile at SS (``make check-timing``), and bench run
+       ``table_masks``, map entries checked through decoding
    * - R10
      - Port delays referred to the ideal clock at the corner pin leave
        ``l2_wr`` about 270 ps short, because its register is clocked about
@@ -128,7 +130,8 @@ corrupts the output, and a moderate one costs margin or throughput only.
      - moderate
      - Port delays count from the mean clock arrival at our registers, which
        models the fabric's and the L2's flops on the same balanced tree.
-     - sign-off timing and port budget checks of the top at SS and FF
+     - sign-off early checks of the port budgets in every mode (``make
+       early-top``), then its timing checks of the routed top at SS and FF
        (planned)
    * - R11
      - With rotating crossbar slots a request just after its slot waits three
@@ -195,7 +198,9 @@ corrupts the output, and a moderate one costs margin or throughput only.
      - serious, a port could accept a transfer in reset
      - Readies and credits drop from stage 2 and the logic resets from a
        third stage. Readies rise only after the third stage has released.
-     - bench run ``reset_core``, and the sign-off crossing check (planned)
+     - bench run ``reset_core``, the four-state reset run (``make
+       check-reset-x``), and the sign-off crossing check of the final netlist
+       (planned)
    * - R18
      - A long run keeps one lane from reading its words. Its FIFO fills, the
        slice's next word stalls the shared stream and the other lanes starve
@@ -209,12 +214,12 @@ corrupts the output, and a moderate one costs margin or throughput only.
 Status
 ======
 
-The bench runs named above are written, and none has yet passed on the
-complete RTL. These checks do not exist yet and are marked planned:
+Every bench run named above passes on the complete RTL. These checks are
+still planned, because the levels are placed but not yet routed:
 
-- placed timing of the lane at SS,
-- the utilization and floorplan check on the placed tile,
-- the insertion and skew script on the routed levels,
+- the insertion and skew script on the levels with their clock trees,
 - the congestion map of the top's global route,
-- the sign-off timing, port budget and crossing checks, which wait for the
-  sign-off configuration of each level.
+- the sign-off timing, port budget and crossing checks on the routed levels.
+
+Placed timing misses at both levels stand in ``signoff/pending`` with their
+figures.

@@ -16,8 +16,8 @@ Conventions
   string sits at bits 8k+7:8k.
 - Resets are active low at the pins and asynchronous. Each partition
   synchronizes them itself (plan, section Resets).
-- The package ``txc_pkg`` defines ``LANES`` (4), ``TILE_CHAINS`` (32),
-  ``TOP_CHAINS`` (16), ``SCAN_CHAINS_TOP_PORTS`` (208) and the codes used below.
+- The package ``txc_pkg`` defines ``LANES`` (4), ``TILE_CHAINS`` (50),
+  ``TOP_CHAINS`` (32), ``SCAN_CHAINS_TOP_PORTS`` (332) and the codes used below.
 
 Top ports
 =========

@@ -752,10 +752,13 @@ Scan and shift phases
 
 Scan uses SDFHx1 flops, swapped and stitched by script. Each chain stays
 inside one tile or inside the top and connects straight to the top-level
-``scan_in`` and ``scan_out`` ports. A tile has 32 chains and the top 16, so
-``scan_in`` and ``scan_out`` are 6 x 32 + 16 = 208 bits wide. A chain may hold
-600 flops. With 17,000 flops a tile a chain holds about 531, and with 9,000 at
-the top about 563.
+``scan_in`` and ``scan_out`` ports. The chain counts follow the synthesized
+flop counts (24,168 a tile and 17,405 at the top at commit 56c5908): a tile has
+50 chains and the top 32, so ``scan_in`` and ``scan_out`` are 6 x 50 + 32 = 332
+bits wide. A chain may hold 600 flops, and we plan at most 560 to leave room for
+ECO flops, so a tile chain holds about 484 and a top chain about 544. The shift
+phase counter of the test control stays out of the chains, because it must
+count while they shift.
 
 Shift is staggered in four phases, because the tester supply and the package
 limit the peak shift current to 35% of the scan flops on one edge. A 2-bit
@@ -766,7 +769,7 @@ the groups are 1.667 ns apart. The gates are ``u_tile_gate0`` to
 clocks ``shift_ph0`` to ``shift_ph3`` in the shift constraints, so each path
 between phases is timed with its real offset.
 
-.. list-table:: Shift edge share (17,000 scan flops a tile, 9,000 at the top, 111,000 in all)
+.. list-table:: Shift edge share (24,168 scan flops a tile, 17,405 at the top, 162,413 in all)
    :header-rows: 1
    :widths: 14 16 26 22 22
 
@@ -778,23 +781,23 @@ between phases is timed with its real offset.
    * - 0
      - ``shift_ph0``
      - tiles 0 and 3 (west)
-     - 34,000
-     - 30.6%
+     - 48,336
+     - 29.8%
    * - 1
      - ``shift_ph1``
      - tiles 1 and 4 (centre)
-     - 34,000
-     - 30.6%
+     - 48,336
+     - 29.8%
    * - 2
      - ``shift_ph2``
      - tiles 2 and 5 (east)
-     - 34,000
-     - 30.6%
+     - 48,336
+     - 29.8%
    * - 3
      - ``shift_ph3``
      - top
-     - 9,000
-     - 8.1%
+     - 17,405
+     - 10.7%
 
 Two tiles of six carry less than a third of all scan flops whatever the tile
 and top counts are, so the share stays under 35% after the trial synthesis
