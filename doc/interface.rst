@@ -406,6 +406,11 @@ Feed bus
 The top sends at most one operation a cycle to each tile. ``feed_valid`` is
 per tile, and the other feed lines are shared by all six. A tile takes each
 operation it is sent. There is no ready besides the level ``feed_ready``.
+Between the dispatcher's send register and the tile the bus passes a relay
+register for each column of tiles and a copy register for each tile, so an
+operation reaches the tile two cycles after it is sent, with the spacing it
+was sent with. The top samples ``feed_ready``, ``lane_credit`` and
+``lane_done`` through two registers.
 
 .. list-table::
    :header-rows: 1

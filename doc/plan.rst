@@ -74,7 +74,7 @@ arbitrates the six tiles round robin onto ``l2_wr``.
        their small tables in flops, BC1 extreme calculation
    * - Output merger
      - top
-     - six line assemblers, round-robin arbiter, ``l2_wr`` output register
+     - six two-line assemblers, round-robin arbiter, ``l2_wr`` output register
    * - Ring master
      - top
      - ring stop for the top registers, ring output register
@@ -931,6 +931,41 @@ their credits (about 740), and the ring, scan and control wires. It routes
 them on M4 and M6, which give 80 / 0.048 + 80 / 0.064 = 2,917 tracks over
 80 um. After about 14% for power straps and via stacks about 2,500 remain, so
 the cut is at 56%. A 60 um spine would be at 74%.
+
+Spine timing
+------------
+
+The dispatcher and the merger sit at the spine's west end, and the east
+tiles' ports lie up to 700 um away. At SS a buffered wire on the placed
+estimate costs about 1.4 ps/um, so no signal crosses that distance within one
+cycle together with logic. We therefore split every path between a tile and
+the spine as follows.
+
+- The tile keeps 283 ps of each feed and line port path (250 ps of its
+  registers' share for the line data), and the top takes 550 ps. Each tile's
+  feed and line ports sit at the west end of its spine edge.
+- The feed bus passes the send register, a relay register for each column of
+  tiles and a copy register beside each tile. A feed operation reaches the
+  tile two cycles after it is sent.
+- ``lane_credit``, ``lane_done`` and ``feed_ready`` pass two registers on their
+  way back, so a credit reaches the dispatcher's count two cycles after the
+  tile's pulse. The lane FIFO's twelve words cover that delay.
+- The tile's line buffer holds two beats in slots with read and write
+  pointers, so ``line_ready`` moves only the pointers and the count.
+- Each tile's beats pass a port register beside the tile and a relay
+  register halfway, with no logic between them, before they reach the
+  merger's assembler. ``line_ready`` comes from a port register beside the
+  tile, two cycles after the merger decides it.
+- Each assembler holds two whole lines, written and read in turn, and offers
+  ready while the beats it holds, the beat in its relay and one beat for each
+  ready of the last three cycles are fewer than eight. A tile can then send
+  its next line while the last one waits for the port, so the longer loop
+  costs no throughput.
+
+In functional and MBIST mode the scan ports carry nothing that the design
+keeps, because ``scan_en`` is held at 0. Their paths are false at the top,
+and a tile keeps a nominal 83 ps outside for them, so that its timing model
+still carries their arcs for the shift mode.
 
 Pins
 ----

@@ -73,19 +73,30 @@ module txc_dispatcher
   } tag_entry_t;
 
   // TILE PORT REGISTERS
+  // The far tiles stand up to 700 um from the spine's west end, so each returning signal passes two registers
+  // and placement can put the first one halfway. A later credit or done only holds a lane a cycle longer.
+  logic [TILES-1:0] feed_ready_relay;
+  logic [ALL_LANES-1:0] credit_relay;
+  logic [ALL_LANES-1:0] done_relay;
   logic [TILES-1:0] feed_ready_q;
   logic [ALL_LANES-1:0] credit_return;
   logic [ALL_LANES-1:0] done_return;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      feed_ready_relay <= '0;
+      credit_relay <= '0;
+      done_relay <= '0;
       feed_ready_q <= '0;
       credit_return <= '0;
       done_return <= '0;
     end else begin
-      feed_ready_q <= tile_feed_ready;
-      credit_return <= tile_lane_credit;
-      done_return <= tile_lane_done;
+      feed_ready_relay <= tile_feed_ready;
+      credit_relay <= tile_lane_credit;
+      done_relay <= tile_lane_done;
+      feed_ready_q <= feed_ready_relay;
+      credit_return <= credit_relay;
+      done_return <= done_relay;
     end
   end
 
@@ -641,27 +652,58 @@ module txc_dispatcher
     end
   end
 
+  // FEED RELAYS
+  // One relay register a column of tiles stands between the send register and the tiles' copies, because the east
+  // column lies too far from the spine's west end for one cycle. Every operation is delayed by one more cycle and
+  // keeps the spacing of SLICE_WORD and MAP_WRITE as sent.
+  localparam int COLUMNS = TILES / 2;
+
+  logic [TILES-1:0] relay_valid;
+  logic [2:0] relay_op [COLUMNS];
+  logic [2:0] relay_lane [COLUMNS];
+  logic [11:0] relay_addr [COLUMNS];
+  logic relay_last [COLUMNS];
+  logic [255:0] relay_data [COLUMNS];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      relay_valid <= '0;
+    end else begin
+      relay_valid <= send_valid & {TILES{~rst_early}};
+    end
+  end
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_feed_relay
+    always_ff @(posedge clk) begin
+      if (send_valid[c] || send_valid[c + COLUMNS]) begin
+        relay_op[c] <= send_op;
+        relay_lane[c] <= send_lane;
+        relay_addr[c] <= send_addr;
+        relay_last[c] <= send_last;
+        relay_data[c] <= send_data;
+      end
+    end
+  end
+
   // TILE FEED COPIES
-  // Every tile has its own copy of the feed word, so that placement can put it beside the tile;
-  // one shared register cannot reach all six tiles within a cycle. The copy delays every
-  // operation by one cycle and keeps the spacing of SLICE_WORD and MAP_WRITE as sent. The valid
-  // is also held low while the tile reports feed_ready low.
+  // Every tile has its own copy of the feed word, so that placement can put it beside the tile. The valid is held
+  // low while the tile reports feed_ready low.
   always_ff @(posedge clk) begin
     if (rst) begin
       feed_valid <= '0;
     end else begin
-      feed_valid <= send_valid & tile_feed_ready & {TILES{~rst_early}};
+      feed_valid <= relay_valid & tile_feed_ready & {TILES{~rst_early}};
     end
   end
 
   for (genvar t = 0; t < TILES; t++) begin : g_feed_copy
     always_ff @(posedge clk) begin
-      if (send_valid[t]) begin
-        feed_op[t] <= send_op;
-        feed_lane[t] <= send_lane;
-        feed_addr[t] <= send_addr;
-        feed_last[t] <= send_last;
-        feed_data[t] <= send_data;
+      if (relay_valid[t]) begin
+        feed_op[t] <= relay_op[t % COLUMNS];
+        feed_lane[t] <= relay_lane[t % COLUMNS];
+        feed_addr[t] <= relay_addr[t % COLUMNS];
+        feed_last[t] <= relay_last[t % COLUMNS];
+        feed_data[t] <= relay_data[t % COLUMNS];
       end
     end
   end

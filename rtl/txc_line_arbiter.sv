@@ -36,9 +36,11 @@ module txc_line_arbiter
   logic [BEAT_BITS-1:0] beat_in;
   logic                 push;
   logic                 pop;
-  logic                 spare_valid_q;
-  logic [BEAT_BITS-1:0] spare_q;
-  logic [BEAT_BITS-1:0] head_q;
+  logic [1:0]           count_q;         // beats held, up to two
+  logic                 full;
+  logic                 read_q;          // slot that drives the port
+  logic                 write_q;         // slot that takes the next beat
+  logic [BEAT_BITS-1:0] slot_q [2];
 
   // LINE START
   always_comb begin
@@ -58,8 +60,9 @@ module txc_line_arbiter
   end
 
   // The upstream side sees only registered state, so line_ready reaches no lane.
-  assign lane_ready = spare_valid_q ? '0 : select;
-  assign push = !spare_valid_q && |(select & lane_valid);
+  assign full = count_q[1];
+  assign lane_ready = full ? '0 : select;
+  assign push = !full && |(select & lane_valid);
   assign pop = line_valid && line_ready;
 
   // LINE OWNERSHIP
@@ -78,33 +81,32 @@ module txc_line_arbiter
   end
 
   // OUTPUT BUFFER
-  // Two entries: the head drives the port and the spare takes a beat while the head waits.
+  // Two slots with a read and a write pointer. line_ready moves only the pointers and the count, because it arrives
+  // late from the spine and cannot reach the 169 bits of a slot within the cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
+      count_q <= 2'd0;
+      read_q <= 1'b0;
+      write_q <= 1'b0;
       line_valid <= 1'b0;
-      spare_valid_q <= 1'b0;
     end else begin
+      count_q <= count_q + 2'(push) - 2'(pop);
+      line_valid <= (count_q + 2'(push) - 2'(pop)) != 2'd0;
+      if (push) begin
+        write_q <= !write_q;
+      end
       if (pop) begin
-        line_valid <= spare_valid_q || push;
-        spare_valid_q <= 1'b0;
-      end else if (push) begin
-        line_valid <= 1'b1;
-        spare_valid_q <= line_valid;
+        read_q <= !read_q;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop && spare_valid_q) begin
-      head_q <= spare_q;
-    end else if (push && (pop || !line_valid)) begin
-      head_q <= beat_in;
-    end
-    if (push && line_valid && !pop) begin
-      spare_q <= beat_in;
+    if (push) begin
+      slot_q[write_q] <= beat_in;
     end
   end
 
-  assign {line_data, line_addr, line_strb, line_last} = head_q;
+  assign {line_data, line_addr, line_strb, line_last} = slot_q[read_q];
 
 endmodule

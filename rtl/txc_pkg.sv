@@ -5,7 +5,7 @@ package txc_pkg;
   localparam int LANES = 4;                 // lanes per tile
   localparam int TILES = 6;
   localparam int TILE_CHAINS = 50;          // scan chains per tile
-  localparam int TOP_CHAINS = 32;           // scan chains of the top's own logic
+  localparam int TOP_CHAINS = 42;           // scan chains of the top's own logic
   localparam int SCAN_CHAINS_TOP_PORTS = TILES * TILE_CHAINS + TOP_CHAINS;
   localparam int FIFO_WORDS = 12;           // lane input FIFO depth in stream words
   localparam int MAX_OPEN_SLICES = TILES * LANES;
