@@ -26,13 +26,33 @@ if {![info exists ::env(TIMING_MODEL)]} {
 set_load 4 [all_outputs]
 
 # FEED AND LINE PORTS
-set core_inputs [get_ports {feed_valid feed_op* feed_lane* feed_addr* feed_last feed_data* line_ready mbist_en tile_id* scan_in*}]
-set core_outputs [get_ports {feed_ready lane_credit* lane_done* line_valid line_data* line_addr* line_strb* line_last mbist_done mbist_fail scan_out*}]
+# The far tiles stand up to 700 um from the spine's west end, so the top takes 550 ps of every feed and line port
+# path and leaves the tile 283 ps, less the uncertainty. The line port's data leaves through the slot select of
+# the line buffer, so its outputs keep 50 ps more inside the tile.
+set spine_inputs [get_ports {feed_valid feed_op* feed_lane* feed_addr* feed_last feed_data* line_ready mbist_en}]
+set spine_outputs [get_ports {feed_ready lane_credit* lane_done* line_valid mbist_done mbist_fail}]
+set line_outputs [get_ports {line_data* line_addr* line_strb* line_last}]
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 416 $core_inputs
-set_input_delay {*}$outside -min 0 $core_inputs
-set_output_delay {*}$outside -max 416 $core_outputs
-set_output_delay {*}$outside -min 0 $core_outputs
+set_input_delay {*}$outside -max 550 $spine_inputs
+set_input_delay {*}$outside -min 0 $spine_inputs
+set_output_delay {*}$outside -max 550 $spine_outputs
+set_output_delay {*}$outside -min 0 $spine_outputs
+set_output_delay {*}$outside -max 500 $line_outputs
+set_output_delay {*}$outside -min 0 $line_outputs
+
+# SCAN PORTS
+# Scan data moves only in shift mode, whose constraints time these ports. Here scan_en is held at 0, and the ports
+# keep a nominal 83 ps outside so that the tile's timing model still carries their arcs.
+set_input_delay {*}$outside -max 83 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 83 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# TILE NUMBER
+# Each instance of the top ties tile_id to a constant, so no path of the design starts there.
+set_input_delay {*}$outside -max 0 [get_ports tile_id*]
+set_input_delay {*}$outside -min 0 [get_ports tile_id*]
+set_false_path -from [get_ports tile_id*]
 
 # RING PORTS
 set ring_outside [at_mean_arrival ring_clk]

@@ -41,12 +41,15 @@ set_output_delay {*}$outside -max 416 [get_ports {mbist_done mbist_fail}]
 set_output_delay {*}$outside -min 0 [get_ports {mbist_done mbist_fail}]
 
 # SCAN PORTS
-# Scan data moves only in shift, where the phase clocks time it. Here the scan ports keep a nominal 83 ps outside,
-# because a tile's own scan budget already takes half the period and the top's wire from the south edge needs the rest.
+# Scan data moves only in shift mode, whose constraints time these ports with the phase clocks. Here scan_en is held
+# at 0, so every scan flop takes its functional input and the scan ports carry nothing that the design keeps; the
+# equivalence check of the stitched netlists with scan_en at 0 proves it.
 set_input_delay {*}$outside -max 83 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 83 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
 
 # RING
 set ring_outside [at_mean_arrival ring_clk]
