@@ -6,3 +6,8 @@ set_signoff_aim
 # stand; without that a repair moved a leaf's registers and took its latency from 200 to 352 ps.
 set ::tree_options {-max_skew 0}
 set ::tree_repair_options {-skip_placing_again}
+
+# SETUP REPAIR
+# A repair that leaves the clock missed still closes the ends within reach, so that the figures show the few
+# paths that need a change of design and not every end behind them.
+set_opt_config -close_reachable 1
