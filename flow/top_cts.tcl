@@ -52,19 +52,36 @@ puts [format "CTS spine middle at y %.1f um, tile clock columns at x %.1f %.1f %
 
 # GATES
 # Each tile's gate stands in the spine beside the tile's clock pin, so that it drives that pin alone over a few
-# microns. The top's gate and the phase counter that enables the gates in shift stand at the centre.
+# microns, and its copy of the phase counter stands beside it. The top's gate and its counter stand at the centre.
+proc phase_flops {key} {
+  if {$key eq "top"} {
+    set pattern {^u_test_control\.phase_top}
+  } else {
+    set pattern "^u_test_control\\.phase_tile\\\\?\\\[$key\\\\?\\\]"
+  }
+  set names {}
+  foreach inst [$::block getInsts] {
+    if {[regexp $pattern [$inst getName]]} { lappend names [$inst getName] }
+  }
+  if {$names eq {}} { error "no phase counter flops of $key" }
+  return $names
+}
+proc place_beside {names x y} {
+  foreach name $names {
+    place_inst -name $name -location [list $x $y]
+    set x [expr {$x + 4.0}]
+  }
+}
 foreach tile {0 1 2 3 4 5} {
   lassign [dict get $tile_pins $tile] x y
   set y [expr {$tile < 3 ? $y + 2.0 : $y - 3.0}]
   place_inst -name u_test_control.u_tile_gate$tile.u_icg -location [list $x $y]
+  dict set phase_names $tile [phase_flops $tile]
+  place_beside [dict get $phase_names $tile] [expr {$x + 4.0}] $y
 }
 place_inst -name u_test_control.u_top_gate.u_icg -location [list [expr {$centre_x + 8.0}] [expr {$spine_y - 4.0}]]
-set phase_flops [get_cells {u_test_control.phase*}]
-set offset 0.0
-foreach flop $phase_flops {
-  place_inst -name [get_full_name $flop] -location [list [expr {$centre_x - 8.0 - $offset}] [expr {$spine_y + 4.0}]]
-  set offset [expr {$offset + 4.0}]
-}
+dict set phase_names top [phase_flops top]
+place_beside [dict get $phase_names top] [expr {$centre_x + 12.0}] [expr {$spine_y - 4.0}]
 
 # TRUNK
 # Strong SLVT buffers about every 110 um, routed on M6 and M7 under a rule of double width and spacing.
@@ -104,13 +121,19 @@ proc branch {name load_pins points} {
   }
 }
 
-proc gates {tiles} {
-  lmap tile $tiles { string cat u_test_control.u_tile_gate$tile.u_icg/CLK }
+# Each gate's phase counter hangs on the same branch as the gate.
+proc gates {keys} {
+  set pins {}
+  foreach key $keys {
+    if {$key ne "top"} { lappend pins u_test_control.u_tile_gate$key.u_icg/CLK }
+    foreach name [dict get $::phase_names $key] { lappend pins $name/CLK }
+  }
+  return $pins
 }
 
 branch clock_west [gates {0 3}] [list [list [expr {($centre_x + $west_x) / 2}] $spine_y] [list $west_x $spine_y]]
 branch clock_east [gates {2 5}] [list [list [expr {($centre_x + $east_x) / 2}] $spine_y] [list $east_x $spine_y]]
-branch clock_centre [concat [gates {1 4}] [lmap flop $phase_flops { string cat [get_full_name $flop]/CLK }]] \
+branch clock_centre [gates {1 4 top}] \
   [list [list [expr {$centre_x - 4.0}] $spine_y] [list [expr {$centre_x + 4.0}] $spine_y]]
 
 create_ndr -name clock_trunk -width *2 -spacing *2

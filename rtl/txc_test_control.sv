@@ -19,28 +19,37 @@ module txc_test_control
 );
 
   // SHIFT PHASE
-  // The counter runs on the ungated clock and is held at zero outside shift, so every shift
-  // starts with the west tiles and no reset is needed.
+  // Every clock gate has its own copy of the phase counter beside it, so that no enable crosses the spine. The copies
+  // run on the ungated clock and are held at zero outside shift, so they count in step and every shift starts with
+  // the west tiles without a reset.
   logic shift;
-  logic [1:0] phase;
+  logic [1:0] phase_tile [TILES];
+  logic [1:0] phase_top;
   logic [TILES-1:0] tile_clock_enable;
   logic top_clock_enable;
 
   assign shift = scan_en & test_mode;
 
   always_ff @(posedge clk) begin
+    for (int t = 0; t < TILES; t++) begin
+      if (shift) begin
+        phase_tile[t] <= phase_tile[t] + 2'd1;
+      end else begin
+        phase_tile[t] <= 2'd0;
+      end
+    end
     if (shift) begin
-      phase <= phase + 2'd1;
+      phase_top <= phase_top + 2'd1;
     end else begin
-      phase <= 2'd0;
+      phase_top <= 2'd0;
     end
   end
 
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
-      tile_clock_enable[t] = ~shift | (phase == 2'(t % 3));
+      tile_clock_enable[t] = ~shift | (phase_tile[t] == 2'(t % 3));
     end
-    top_clock_enable = ~shift | (phase == 2'd3);
+    top_clock_enable = ~shift | (phase_top == 2'd3);
   end
 
   // CLOCK GATES
