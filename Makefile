@@ -16,7 +16,7 @@ CORNERS := SS TT FF
 .DELETE_ON_ERROR:
 .PHONY: all FORCE ci lint bench macro-views signoff-design signoff-mutants synth-tile floorplan-tile power-tile scan-tile place-tile \
 	abstract-tile synth-top floorplan-top power-top scan-top place-top early-tile early-top \
-	check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-bad check-timing \
+	check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-bad check-timing mode-timing \
 	equiv equiv-tile equiv-top clean
 
 all: place-top
@@ -112,8 +112,22 @@ scan-top: $(TOP)/3_scan.odb
 place-top: $(TOP)/4_place.odb
 
 # CHECKS OF THE PLACED LEVELS
-check-timing: $(TILE)/4_place.odb $(TOP)/4_place.odb
-	python3 scripts/check_timing.py $(TILE)/4_place_timing.txt $(TOP)/4_place_timing.txt
+# Placed timing in every mode, each mode's constraints on the same database.
+MODES := func shift capture mbist
+MODE_TIMING := $(foreach level,$(TILE) $(TOP),$(foreach mode,$(MODES),$(level)/4_place_timing_$(mode).txt))
+
+$(TILE)/4_place_timing_%.txt: $(TILE)/4_place.odb constraints/txc_tile_%.sdc flow/mode_timing.tcl
+	MODE=$* MODE_SDC=constraints/txc_tile_$*.sdc $(TILE_ENV) $(LAYOUT) flow/mode_timing.tcl \
+		> $(TILE)/4_place_timing_$*.log 2>&1 || { tail -20 $(TILE)/4_place_timing_$*.log; exit 1; }
+
+$(TOP)/4_place_timing_%.txt: $(TOP)/4_place.odb constraints/txc_top_%.sdc flow/mode_timing.tcl
+	MODE=$* MODE_SDC=constraints/txc_top_$*.sdc $(TOP_ENV) $(LAYOUT) flow/mode_timing.tcl \
+		> $(TOP)/4_place_timing_$*.log 2>&1 || { tail -20 $(TOP)/4_place_timing_$*.log; exit 1; }
+
+mode-timing: $(MODE_TIMING)
+
+check-timing: $(MODE_TIMING)
+	python3 scripts/check_timing.py $(MODE_TIMING)
 
 check-floorplan: check-floorplan-tile check-floorplan-top
 
@@ -180,6 +194,7 @@ bench: signoff-design
 # two early sign-off runs.
 ci: lint signoff-design
 	$(MAKE) -j2 signoff-mutants place-top
+	$(MAKE) -j4 mode-timing
 	$(MAKE) check-timing check-floorplan check-floorplan-bad equiv
 	$(MAKE) -j2 early-tile early-top
 

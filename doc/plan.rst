@@ -983,8 +983,9 @@ Macros
 
 Inside a tile the 16 macros stand in back-to-back column pairs. A macro has
 its pins on one long side, so one column of a pair is mirrored (MY) and both
-face outward toward the logic. A column is at most
-126 um tall. Each lane's map and row buffer stack into one column of 84 +
+face outward toward the logic. A column holds at most 126 um of macros.
+Stacked macros stand 0.96 um apart and every column starts on the 0.048 um
+grid of the M4 tracks, so that the router reaches each macro's pins. Each lane's map and row buffer stack into one column of 84 +
 42 = 126 um beside that lane's logic, lanes 0 and 1 as a pair at the west end
 and lanes 2 and 3 at the east end. The eight codebook banks stand in two pairs
 in the middle of the tile beside the crossbars, endpoint banks two to a

@@ -93,8 +93,12 @@ set region_areas [list [dict get $lane_area 0] [expr {[dict get $lane_area 1] + 
   [expr {[dict get $lane_area 2] + $shared}] [dict get $lane_area 3]]
 set region_total [tcl::mathop::+ {*}$region_areas]
 
+# The macros' pins must meet the M4 tracks, so each column starts on the 0.048 um grid, and stacked macros keep
+# 0.96 um apart so that the router can reach the lower one's top pins.
+set pin_grid 0.048
+set stack_gap 0.96
 set x $margin
-set y $margin
+set y [expr {ceil($margin / $pin_grid) * $pin_grid}]
 foreach pair $pairs region_area [lrange $region_areas 0 3] {
   set x [expr {$x + $free_width * $region_area / $region_total + $halo}]
   set x [expr {round($x / $site_width) * $site_width}]
@@ -103,7 +107,7 @@ foreach pair $pairs region_area [lrange $region_areas 0 3] {
     foreach wrapper $column {
       set inst [macro_of $wrapper]
       place_macro -macro_name [$inst getName] -location [list $x $column_y] -orientation $orientation -exact
-      set column_y [expr {$column_y + double([[$inst getMaster] getHeight]) / $micron}]
+      set column_y [expr {$column_y + double([[$inst getMaster] getHeight]) / $micron + $stack_gap}]
     }
     set x [expr {$x + [column_width $column]}]
   }
@@ -120,7 +124,25 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # PINS
 # Every tile pin sits on the spine edge, which is the north edge here and faces south in the mirrored north row of the top.
-set_io_pin_constraint -region top:* -pin_names [lmap port [$block getBTerms] { $port getName }]
+# The line and feed ports take the west end of that edge, which faces the merger and the dispatcher at the spine's west end.
+proc port_names {patterns} {
+  set names {}
+  foreach port [$::block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$port getName]]} { lappend names [$port getName]; break }
+    }
+  }
+  return $names
+}
+set line_pins [port_names {line_*}]
+set feed_pins [port_names {feed_* lane_credit* lane_done*}]
+set other_pins [port_names *]
+foreach name [concat $line_pins $feed_pins] {
+  set other_pins [lsearch -all -inline -not -exact $other_pins $name]
+}
+set_io_pin_constraint -region top:10-80 -pin_names $line_pins
+set_io_pin_constraint -region top:80-180 -pin_names $feed_pins
+set_io_pin_constraint -region top:* -pin_names $other_pins
 place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks
 
 write_stage 1_floorplan

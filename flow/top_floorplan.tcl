@@ -48,12 +48,14 @@ puts [format "FLOORPLAN top cells %.0f um2, tile %.1f x %.1f um, spine %.1f um (
 # TILES
 # Tiles 0 to 2 form the south row west to east, tiles 3 to 5 the north row, mirrored (MX) so that every tile's pins face the spine.
 # Phase 0 of the scan shift then clocks the west column, phase 1 the centre and phase 2 the east.
+# A tile's x must keep its pins on the top's M3 and M5 tracks as well as on the sites, so it is a multiple of 0.432 um.
+set tile_grid 0.432
 set south_y $channel
 set north_y [expr {$channel + $tile_height + $spine}]
 foreach {tile column row} {0 0 south 1 1 south 2 2 south 3 0 north 4 1 north 5 2 north} {
   set inst [$block findInst u_tile$tile]
   if {$inst eq "NULL"} { error "no instance u_tile$tile" }
-  set x [expr {round(($channel + $column * ($tile_width + $channel)) / $site_width) * $site_width}]
+  set x [expr {round(($channel + $column * ($tile_width + $channel)) / $tile_grid) * $tile_grid}]
   if {$row eq "south"} {
     place_macro -macro_name u_tile$tile -location [list $x $south_y] -orientation R0 -exact
   } else {

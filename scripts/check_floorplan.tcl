@@ -204,13 +204,22 @@ if {$level eq "txc_tile"} {
   }
   result macro_orientation [expr {$bad_orientation == 0}] "$bad_orientation macros neither R0 nor MY"
 
+  # A column holds at most 126 um of macros, and stacked macros stand at least 0.96 um apart so that the router
+  # can reach the lower one's pins at its top edge.
   set tallest 0.0
+  set narrowest_gap 1e9
   set unpaired 0
   dict for {column spans} $columns {
     lassign $column x0 x1 orientation
-    set low [tcl::mathfunc::min {*}[lmap span $spans { lindex $span 0 }]]
-    set high [tcl::mathfunc::max {*}[lmap span $spans { lindex $span 1 }]]
-    set tallest [expr {max($tallest, [um [expr {$high - $low}]])}]
+    set stacked 0.0
+    set previous_top {}
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span low high
+      set stacked [expr {$stacked + [um [expr {$high - $low}]]}]
+      if {$previous_top ne {}} { set narrowest_gap [expr {min($narrowest_gap, [um [expr {$low - $previous_top}]])}] }
+      set previous_top $high
+    }
+    set tallest [expr {max($tallest, $stacked)}]
     # A west column (R0, pins west) needs an east column (MY, pins east) against its back, and the reverse.
     set partner 0
     dict for {other unused} $columns {
@@ -220,8 +229,9 @@ if {$level eq "txc_tile"} {
     }
     if {!$partner} { incr unpaired }
   }
-  result macro_columns [expr {$tallest <= 126.0 && $unpaired == 0}] \
-    [format "tallest column %.1f um (at most 126), %d columns without a back-to-back partner" $tallest $unpaired]
+  result macro_columns [expr {$tallest <= 126.0 && $narrowest_gap >= 0.96 - 1e-6 && $unpaired == 0}] \
+    [format "most macro height in a column %.1f um (at most 126), narrowest gap between stacked macros %.2f um (at least 0.96), %d columns without a back-to-back partner" \
+      $tallest $narrowest_gap $unpaired]
 
   lassign [pin_edges] edges highest
   set elsewhere [llength [lmap {name place} $edges { if {[lindex $place 0] eq "north"} continue; set name }]]
