@@ -43,6 +43,7 @@ module txc_tb;
   localparam logic [5:0] OP_FULL_LANES = 6'h17;
   localparam logic [5:0] OP_CAPTURE_RING = 6'h18;
   localparam logic [5:0] OP_RING_READ_PAIR = 6'h19;
+  localparam logic [5:0] OP_TILE_ORDER = 6'h1A;
 
   // POOL SLICE FLAGS
   localparam int FLAG_MEASURED = 0;
@@ -248,6 +249,7 @@ module txc_tb;
   int open_position = 0;
   int gap_percent = 0;
   int l2_low_percent = 0;
+  int l2_period = 0;                      // when set, l2_wr_ready is high in one cycle of every l2_period
   bit space_strict = 1'b0;                // pool words presented under their space bit must go
   longint words_accepted = 0;
 
@@ -473,7 +475,10 @@ module txc_tb;
       end
     end
 
-    l2_wr_ready = !(l2_low_percent > 0 && $urandom_range(99) < l2_low_percent);
+    if (l2_period > 0)
+      l2_wr_ready = cycle % l2_period == 0;
+    else
+      l2_wr_ready = !(l2_low_percent > 0 && $urandom_range(99) < l2_low_percent);
   end
 
   // STREAM ACCEPTANCE
@@ -628,6 +633,33 @@ module txc_tb;
     last_progress = cycle;
   endtask
 
+  // TILE ORDER AT THE MERGER
+  // While every tile holds lines and the L2 takes one line in several cycles, the round robin
+  // must give each tile exactly one line in any TILES consecutive lines. The case marks the
+  // lines of tile t with label first + t.
+  int order_lines_left = 0;
+  int order_first_label = 0;
+  int order_seen = 0;
+  int order_recent [TILES];
+
+  function automatic void check_tile_order(input int label, input logic [31:0] address);
+    int tile;
+    if (order_lines_left == 0 || label < order_first_label || label >= order_first_label + TILES)
+      return;
+    tile = label - order_first_label;
+    for (int back = 1; back < TILES && back <= order_seen; back++)
+      if (order_recent[(order_seen - back) % TILES] == tile) begin
+        fail($sformatf("line 0x%08h from tile %0d, %0d lines after its previous line; every tile holds lines",
+                       address, tile, back));
+        break;
+      end
+    order_recent[order_seen % TILES] = tile;
+    order_seen++;
+    order_lines_left--;
+    if (order_lines_left == 0)
+      $display("BENCH tile order kept over %0d lines", order_seen);
+  endfunction
+
   // L2 WRITE CHECK
   bit held_valid = 1'b0;
   logic [31:0] held_address;
@@ -682,6 +714,7 @@ module txc_tb;
       window_blocks += $countones(l2_wr_strb) / 8;
 
     if (!lines[index][633]) begin
+      check_tile_order(line_label(index), l2_wr_addr);
       slice_seen[slice]++;
       label_seen[line_label(index)]++;
       if (slice_seen[slice] == slice_required[slice])
@@ -1409,7 +1442,8 @@ module txc_tb;
 
         OP_MODE: begin
           l2_low_percent = int'(a);
-          gap_percent = int'(b);
+          gap_percent = int'(b[15:0]);
+          l2_period = int'(b[31:16]);
           index++;
         end
 
@@ -1457,6 +1491,13 @@ module txc_tb;
           index++;
         end
 
+        OP_TILE_ORDER: begin
+          order_lines_left = int'(a);
+          order_first_label = int'(b[7:0]);
+          order_seen = 0;
+          index++;
+        end
+
         OP_MEASURE: begin
           measured_total = int'(a);
           index++;
@@ -1492,6 +1533,7 @@ module txc_tb;
       @(posedge clk);
     gap_percent = 0;
     l2_low_percent = 0;
+    l2_period = 0;
     repeat (400) @(posedge clk);
     report_missing();
     finish_run();

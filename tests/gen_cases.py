@@ -42,6 +42,7 @@ RING_FIRST = 0x16
 FULL_LANES = 0x17
 CAPTURE_RING = 0x18
 RING_READ_PAIR = 0x19
+TILE_ORDER = 0x1A
 
 # POOL SLICE FLAGS AND CONDITIONS
 MEASURED = 1
@@ -113,8 +114,13 @@ class Case:
     def watchdog(self, cycles):
         self.command(WATCHDOG, cycles)
 
-    def mode(self, l2_low_percent, gap_percent):
-        self.command(MODE, l2_low_percent, gap_percent)
+    def mode(self, l2_low_percent, gap_percent, l2_period=0):
+        # With l2_period set, the L2 takes a line in one cycle of every l2_period instead.
+        self.command(MODE, l2_low_percent, gap_percent | (l2_period << 16))
+
+    def tile_order(self, count, first_label):
+        # The next count lines of labels first_label + t, t the tile, leave in round-robin order.
+        self.command(TILE_ORDER, count, first_label)
 
     def wait_sent(self, group=None):
         self.command(WAIT_SENT, 0 if group is None else group + 1)
@@ -874,6 +880,9 @@ def top_symbol_slice(case, file):
     return case.symbol_slice(file, 67, 1, symbols, fmt=1)
 
 
+ORDER_LABEL = 20
+
+
 def ring(case):
     case.watchdog(150000)
 
@@ -903,14 +912,23 @@ def ring(case):
     case.expect_tiles_loaded(tries=20)
     for tile in range(TILES):
         case.ring_read(stop_of(tile), REG_FILE, 0x10 | (tile + 1), tries=8)
-    for code in codes:
+
+    # MERGER ORDER WITH EVERY TILE WAITING
+    # The L2 takes nothing until every lane holds a finished line, then one line in four cycles,
+    # so that all six tiles request at every grant.
+    case.mode(100, 0)
+    for tile, code in enumerate(codes):
         for slice_code in code['slices']:
-            case.pool(slice_code, label=1)
+            case.pool(slice_code, label=ORDER_LABEL + tile)
     case.idle(300)
     case.ring_nonzero(stop_of(3), REG_LANE_BUSY, (1 << LANES) - 1)
     case.ring_print(TOP, REG_STATUS)
+    case.tile_order(16 * TILES, ORDER_LABEL)
+    case.mode(0, 0, l2_period=4)
     case.wait_sent()
-    case.wait_done(1)
+    for tile in range(TILES):
+        case.wait_done(ORDER_LABEL + tile)
+    case.mode(0, 0)
     case.idle(200)
     case.ring_read(stop_of(3), REG_LANE_BUSY, 0x00, tries=4)
     case.ring_print(stop_of(3), REG_CONFLICTS_LO)
