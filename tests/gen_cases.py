@@ -838,11 +838,13 @@ def limits(case):
         raise RuntimeError('limits: no run over a whole row')
 
     # FULL CODEBOOKS AND HISTORY
+    # The selector codebook is coded with codes of every length up to 16 bits.
     full = case.file(11, 0x38, 1024, 1024, 64)
     full_pieces = [top_symbol_slice(case, full)]
     for index in range(12):
         full_pieces.append(case.image_slice(full, 64, 8, ('random', 'mixed')[index % 2], fmt=index % 2))
-    full_code = enc.encode_file(full, full_pieces)
+    full['selectors'], delta_lengths = deep_selectors(case.rng, len(full['selectors']))
+    full_code = with_selector_lengths(enc.encode_file(full, full_pieces), full['selectors'], delta_lengths)
 
     case.load(full_code)
     case.load(code)
@@ -851,6 +853,51 @@ def limits(case):
     case.wait_sent()
     case.expect_stream_err()
     case.end_segment()
+
+
+def deep_selectors(rng, count):
+    # Byte deltas of 17 values, with code lengths 1 to 15, 16 and 16. Half of the deltas take
+    # one of the four longest codes.
+    values = rng.sample(range(256), 17)
+    lengths = [0] * 256
+    for position, value in enumerate(values):
+        lengths[value] = min(position + 1, 16)
+    rows = [rng.randrange(256) for _ in range(4)]
+    selectors = [model.selector_entry(rows)]
+    for _ in range(count - 1):
+        rows = [byte ^ rng.choice(values[-4:] if rng.random() < 0.5 else values) for byte in rows]
+        selectors.append(model.selector_entry(rows))
+    return selectors, lengths
+
+
+def with_selector_lengths(code, selectors, lengths):
+    # Rewrites the selector section of an encoded file with the given delta code lengths.
+    writer = enc.BitWriter()
+    writer.bits(0, 3)
+    enc.write_huffman_table(writer, enc.trimmed(lengths))
+    rows = [[(selector >> (8 * row)) & 0xFF for row in range(4)] for selector in selectors]
+    for byte in rows[0]:
+        writer.bits(byte, 8)
+    codes = model.code_words(lengths)
+    for previous, current in zip(rows, rows[1:]):
+        for row in range(4):
+            writer.code(*codes[previous[row] ^ current[row]])
+
+    header = model.parse_header(code['header_payload'])
+    payloads = code['global_payloads']
+    endpoint_payloads = payloads[:header['endpoint_words']]
+    table_payloads = payloads[header['endpoint_words'] + header['selector_words']:]
+    selector_payloads = writer.payloads()
+    payloads = endpoint_payloads + selector_payloads + table_payloads
+    header_payload = model.header_payload(header['mask'], header['file'], header['endpoint_count'],
+                                          header['selector_count'], len(endpoint_payloads),
+                                          len(selector_payloads), len(table_payloads))
+    if model.build_file(header_payload, payloads)['selectors'] != selectors:
+        raise RuntimeError('the rewritten selector section decodes to other selectors')
+    code = dict(code, header_payload=header_payload, global_payloads=payloads,
+                header_word=model.make_word(model.KIND_FILE_HEADER, header_payload),
+                global_words=[model.make_word(model.KIND_GLOBAL_DATA, payload) for payload in payloads])
+    return code
 
 
 def pad_repeats(items):
