@@ -1492,9 +1492,14 @@ module txc_tb;
         end
 
         OP_TILE_ORDER: begin
-          order_lines_left = int'(a);
-          order_first_label = int'(b[7:0]);
-          order_seen = 0;
+          if (a == 0) begin
+            while (order_lines_left > 0)
+              @(posedge clk);
+          end else begin
+            order_lines_left = int'(a);
+            order_first_label = int'(b[7:0]);
+            order_seen = 0;
+          end
           index++;
         end
 

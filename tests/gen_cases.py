@@ -122,6 +122,9 @@ class Case:
         # The next count lines of labels first_label + t, t the tile, leave in round-robin order.
         self.command(TILE_ORDER, count, first_label)
 
+    def wait_tile_order(self):
+        self.command(TILE_ORDER, 0)
+
     def wait_sent(self, group=None):
         self.command(WAIT_SENT, 0 if group is None else group + 1)
 
@@ -972,10 +975,11 @@ def ring(case):
     case.ring_print(TOP, REG_STATUS)
     case.tile_order(16 * TILES, ORDER_LABEL)
     case.mode(0, 0, l2_period=4)
+    case.wait_tile_order()
+    case.mode(0, 0)
     case.wait_sent()
     for tile in range(TILES):
         case.wait_done(ORDER_LABEL + tile)
-    case.mode(0, 0)
     case.idle(200)
     case.ring_read(stop_of(3), REG_LANE_BUSY, 0x00, tries=4)
     case.ring_print(stop_of(3), REG_CONFLICTS_LO)
