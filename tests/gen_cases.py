@@ -876,7 +876,7 @@ def deep_selectors(rng, count):
 def with_selector_lengths(code, selectors, lengths):
     # Rewrites the selector section of an encoded file with the given delta code lengths.
     writer = enc.BitWriter()
-    writer.bits(0, 3)
+    writer.bits(0, 3)                      # global, hybrid and raw flags
     enc.write_huffman_table(writer, enc.trimmed(lengths))
     rows = [[(selector >> (8 * row)) & 0xFF for row in range(4)] for selector in selectors]
     for byte in rows[0]:
@@ -897,10 +897,9 @@ def with_selector_lengths(code, selectors, lengths):
                                           len(selector_payloads), len(table_payloads))
     if model.build_file(header_payload, payloads)['selectors'] != selectors:
         raise RuntimeError('the rewritten selector section decodes to other selectors')
-    code = dict(code, header_payload=header_payload, global_payloads=payloads,
+    return dict(code, header_payload=header_payload, global_payloads=payloads,
                 header_word=model.make_word(model.KIND_FILE_HEADER, header_payload),
                 global_words=[model.make_word(model.KIND_GLOBAL_DATA, payload) for payload in payloads])
-    return code
 
 
 def pad_repeats(items):
