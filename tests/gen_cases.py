@@ -42,6 +42,7 @@ RING_FIRST = 0x16
 FULL_LANES = 0x17
 CAPTURE_RING = 0x18
 RING_READ_PAIR = 0x19
+TILE_ORDER = 0x1A
 
 # POOL SLICE FLAGS AND CONDITIONS
 MEASURED = 1
@@ -113,8 +114,16 @@ class Case:
     def watchdog(self, cycles):
         self.command(WATCHDOG, cycles)
 
-    def mode(self, l2_low_percent, gap_percent):
-        self.command(MODE, l2_low_percent, gap_percent)
+    def mode(self, l2_low_percent, gap_percent, l2_period=0):
+        # With l2_period set, the L2 takes a line in one cycle of every l2_period instead.
+        self.command(MODE, l2_low_percent, gap_percent | (l2_period << 16))
+
+    def tile_order(self, count, first_label):
+        # The next count lines of labels first_label + t, t the tile, leave in round-robin order.
+        self.command(TILE_ORDER, count, first_label)
+
+    def wait_tile_order(self):
+        self.command(TILE_ORDER, 0)
 
     def wait_sent(self, group=None):
         self.command(WAIT_SENT, 0 if group is None else group + 1)
@@ -832,11 +841,13 @@ def limits(case):
         raise RuntimeError('limits: no run over a whole row')
 
     # FULL CODEBOOKS AND HISTORY
+    # The selector codebook is coded with codes of every length up to 16 bits.
     full = case.file(11, 0x38, 1024, 1024, 64)
     full_pieces = [top_symbol_slice(case, full)]
     for index in range(12):
         full_pieces.append(case.image_slice(full, 64, 8, ('random', 'mixed')[index % 2], fmt=index % 2))
-    full_code = enc.encode_file(full, full_pieces)
+    full['selectors'], delta_lengths = deep_selectors(case.rng, len(full['selectors']))
+    full_code = with_selector_lengths(enc.encode_file(full, full_pieces), full['selectors'], delta_lengths)
 
     case.load(full_code)
     case.load(code)
@@ -845,6 +856,50 @@ def limits(case):
     case.wait_sent()
     case.expect_stream_err()
     case.end_segment()
+
+
+def deep_selectors(rng, count):
+    # Byte deltas of 17 values, with code lengths 1 to 15, 16 and 16. Half of the deltas take
+    # one of the four longest codes.
+    values = rng.sample(range(256), 17)
+    lengths = [0] * 256
+    for position, value in enumerate(values):
+        lengths[value] = min(position + 1, 16)
+    rows = [rng.randrange(256) for _ in range(4)]
+    selectors = [model.selector_entry(rows)]
+    for _ in range(count - 1):
+        rows = [byte ^ rng.choice(values[-4:] if rng.random() < 0.5 else values) for byte in rows]
+        selectors.append(model.selector_entry(rows))
+    return selectors, lengths
+
+
+def with_selector_lengths(code, selectors, lengths):
+    # Rewrites the selector section of an encoded file with the given delta code lengths.
+    writer = enc.BitWriter()
+    writer.bits(0, 3)                      # global, hybrid and raw flags
+    enc.write_huffman_table(writer, enc.trimmed(lengths))
+    rows = [[(selector >> (8 * row)) & 0xFF for row in range(4)] for selector in selectors]
+    for byte in rows[0]:
+        writer.bits(byte, 8)
+    codes = model.code_words(lengths)
+    for previous, current in zip(rows, rows[1:]):
+        for row in range(4):
+            writer.code(*codes[previous[row] ^ current[row]])
+
+    header = model.parse_header(code['header_payload'])
+    payloads = code['global_payloads']
+    endpoint_payloads = payloads[:header['endpoint_words']]
+    table_payloads = payloads[header['endpoint_words'] + header['selector_words']:]
+    selector_payloads = writer.payloads()
+    payloads = endpoint_payloads + selector_payloads + table_payloads
+    header_payload = model.header_payload(header['mask'], header['file'], header['endpoint_count'],
+                                          header['selector_count'], len(endpoint_payloads),
+                                          len(selector_payloads), len(table_payloads))
+    if model.build_file(header_payload, payloads)['selectors'] != selectors:
+        raise RuntimeError('the rewritten selector section decodes to other selectors')
+    return dict(code, header_payload=header_payload, global_payloads=payloads,
+                header_word=model.make_word(model.KIND_FILE_HEADER, header_payload),
+                global_words=[model.make_word(model.KIND_GLOBAL_DATA, payload) for payload in payloads])
 
 
 def pad_repeats(items):
@@ -872,6 +927,9 @@ def top_symbol_slice(case, file):
                ('P', model.REPEAT_SYMBOL), ('V4', 29)]
     symbols += [('D', (3 * block) % endpoints) for block in range(4, 67)]
     return case.symbol_slice(file, 67, 1, symbols, fmt=1)
+
+
+ORDER_LABEL = 20
 
 
 def ring(case):
@@ -903,14 +961,24 @@ def ring(case):
     case.expect_tiles_loaded(tries=20)
     for tile in range(TILES):
         case.ring_read(stop_of(tile), REG_FILE, 0x10 | (tile + 1), tries=8)
-    for code in codes:
+
+    # MERGER ORDER WITH EVERY TILE WAITING
+    # The L2 takes nothing until every lane holds a finished line, then one line in four cycles,
+    # so that all six tiles request at every grant.
+    case.mode(100, 0)
+    for tile, code in enumerate(codes):
         for slice_code in code['slices']:
-            case.pool(slice_code, label=1)
+            case.pool(slice_code, label=ORDER_LABEL + tile)
     case.idle(300)
     case.ring_nonzero(stop_of(3), REG_LANE_BUSY, (1 << LANES) - 1)
     case.ring_print(TOP, REG_STATUS)
+    case.tile_order(16 * TILES, ORDER_LABEL)
+    case.mode(0, 0, l2_period=4)
+    case.wait_tile_order()
+    case.mode(0, 0)
     case.wait_sent()
-    case.wait_done(1)
+    for tile in range(TILES):
+        case.wait_done(ORDER_LABEL + tile)
     case.idle(200)
     case.ring_read(stop_of(3), REG_LANE_BUSY, 0x00, tries=4)
     case.ring_print(stop_of(3), REG_CONFLICTS_LO)
