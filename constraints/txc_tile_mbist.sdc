@@ -49,10 +49,9 @@ set_output_delay {*}$outside -max 83 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # TILE NUMBER
-# Each instance of the top ties tile_id to a constant, so no path of the design starts there.
+# Each instance of the top ties tile_id to a constant, so it has no delay outside.
 set_input_delay {*}$outside -max 0 [get_ports tile_id*]
 set_input_delay {*}$outside -min 0 [get_ports tile_id*]
-set_false_path -from [get_ports tile_id*]
 
 # RING PORTS
 set ring_outside [at_mean_arrival ring_clk]

@@ -60,8 +60,8 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_dat
 
 # TILE RING PORTS
 # The tiles' timing model also carries the clk arcs that each tile's ring clock mux gives in test mode. Paths that
-# start or end at clk through the tiles' ring pins carry no data here, so they are bounded to one ring period.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_pins {u_tile*/ring_out_valid u_tile*/ring_out_data*}]
+# end at clk through the tiles' ring inputs carry no data here, so they are bounded to one ring period. Those that
+# start at clk and end at ring_clk fall under the crossing bound below.
 set_max_delay 10000 -ignore_clock_latency -through [get_pins {u_tile*/ring_in_valid u_tile*/ring_in_data*}] -to [get_clocks clk]
 
 # RESETS

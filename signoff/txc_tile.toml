@@ -24,7 +24,90 @@ name = "mbist"
 sdc = ["constraints/txc_tile_mbist.sdc"]
 
 # PORT BUDGETS
-# Half of each port's clock period on either side, written in whole ps in the constraints, hence 49.9%.
+# The top takes 550 ps of the feed and line port paths (66.0%) and 500 ps of the line data (60.0%), because the
+# east tiles stand far from the spine's west end. Scan ports keep a nominal 83 ps (9.96%) in functional and MBIST
+# mode, and tile_id is tied at the top. Each bound is written in whole ps in the constraints, hence the .9.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_pct = [0, 9.9]
+output_pct = [0, 9.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "tile_id*"
+modes = ["func", "mbist"]
+input_pct = [0, 0]
+output_pct = [0, 0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "line_data*"
+modes = ["func", "mbist"]
+input_pct = [0, 59.9]
+output_pct = [0, 59.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "line_addr*"
+modes = ["func", "mbist"]
+input_pct = [0, 59.9]
+output_pct = [0, 59.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "line_strb*"
+modes = ["func", "mbist"]
+input_pct = [0, 59.9]
+output_pct = [0, 59.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "line_last"
+modes = ["func", "mbist"]
+input_pct = [0, 59.9]
+output_pct = [0, 59.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "feed_*"
+modes = ["func", "mbist"]
+input_pct = [0, 65.9]
+output_pct = [0, 65.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "lane_*"
+modes = ["func", "mbist"]
+input_pct = [0, 65.9]
+output_pct = [0, 65.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "line_*"
+modes = ["func", "mbist"]
+input_pct = [0, 65.9]
+output_pct = [0, 65.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "mbist_*"
+modes = ["func", "mbist"]
+input_pct = [0, 65.9]
+output_pct = [0, 65.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Other ports: half of the period of their clock.
 [[timing.port]]
 name = "*"
 input_pct = [0, 49.9]
