@@ -17,7 +17,7 @@ Conventions
 - Resets are active low at the pins and asynchronous. Each partition
   synchronizes them itself (plan, section Resets).
 - The package ``txc_pkg`` defines ``LANES`` (4), ``TILE_CHAINS`` (50),
-  ``TOP_CHAINS`` (32), ``SCAN_CHAINS_TOP_PORTS`` (332) and the codes used below.
+  ``TOP_CHAINS`` (42), ``SCAN_CHAINS_TOP_PORTS`` (342) and the codes used below.
 
 Top ports
 =========
@@ -131,12 +131,12 @@ Top ports
      - test mode, shift and capture
    * - ``scan_in``
      - in
-     - 208
+     - 342
      -
-     - chain c of tile t at bit 32t + c, the top's chain c at bit 192 + c
+     - chain c of tile t at bit 50t + c, the top's chain c at bit 300 + c
    * - ``scan_out``
      - out
-     - 208
+     - 342
      -
      - same order, low in the RTL until the chains are stitched
    * - ``mbist_en``
@@ -288,12 +288,12 @@ a flop first, except the clocks, the resets and the static ``tile_id``,
      - as at the top
    * - ``scan_in``
      - in
-     - 32
+     - 50
      -
      - the tile's chains
    * - ``scan_out``
      - out
-     - 32
+     - 50
      -
      - low in the RTL until the chains are stitched
    * - ``mbist_en``

@@ -753,23 +753,24 @@ Scan and shift phases
 Scan uses SDFHx1 flops, swapped and stitched by script. Each chain stays
 inside one tile or inside the top and connects straight to the top-level
 ``scan_in`` and ``scan_out`` ports. The chain counts follow the synthesized
-flop counts (24,168 a tile and 17,405 at the top at commit 56c5908): a tile has
-50 chains and the top 32, so ``scan_in`` and ``scan_out`` are 6 x 50 + 32 = 332
-bits wide. A chain may hold 600 flops, and we plan at most 560 to leave room for
-ECO flops, so a tile chain holds about 484 and a top chain about 544. The shift
-phase counter of the test control stays out of the chains, because it must
-count while they shift.
+flop counts (24,171 scan flops a tile and 22,650 at the top at commit e5b6f39):
+a tile has 50 chains and the top 42, so ``scan_in`` and ``scan_out`` are
+6 x 50 + 42 = 342 bits wide. A chain may hold 600 flops, and we plan at most 560
+to leave room for ECO flops, so a tile chain holds about 484 and a top chain
+about 540. The shift phase counters of the test control stay out of the
+chains, because they must count while the chains shift.
 
 Shift is staggered in four phases, because the tester supply and the package
 limit the peak shift current to 35% of the scan flops on one edge. A 2-bit
-counter in the top's test control steps every ``clk`` cycle and opens one
-group of clock gates per count, so each group shifts at 150 MHz (6.667 ns) and
+counter steps every ``clk`` cycle and opens one group of clock gates per
+count. Each gate has its own copy of the counter beside it, and the copies
+count in step because all are held at zero outside shift, so each group shifts at 150 MHz (6.667 ns) and
 the groups are 1.667 ns apart. The gates are ``u_tile_gate0`` to
 ``u_tile_gate5`` and ``u_top_gate``, and their outputs are the generated
 clocks ``shift_ph0`` to ``shift_ph3`` in the shift constraints, so each path
 between phases is timed with its real offset.
 
-.. list-table:: Shift edge share (24,168 scan flops a tile, 17,405 at the top, 162,413 in all)
+.. list-table:: Shift edge share (24,171 scan flops a tile, 22,650 at the top, 167,676 in all)
    :header-rows: 1
    :widths: 14 16 26 22 22
 
@@ -781,23 +782,23 @@ between phases is timed with its real offset.
    * - 0
      - ``shift_ph0``
      - tiles 0 and 3 (west)
-     - 48,336
-     - 29.8%
+     - 48,342
+     - 28.8%
    * - 1
      - ``shift_ph1``
      - tiles 1 and 4 (centre)
-     - 48,336
-     - 29.8%
+     - 48,342
+     - 28.8%
    * - 2
      - ``shift_ph2``
      - tiles 2 and 5 (east)
-     - 48,336
-     - 29.8%
+     - 48,342
+     - 28.8%
    * - 3
      - ``shift_ph3``
      - top
-     - 17,405
-     - 10.7%
+     - 22,650
+     - 13.5%
 
 Two tiles of six carry less than a third of all scan flops whatever the tile
 and top counts are, so the share stays under 35% after the trial synthesis
