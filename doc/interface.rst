@@ -389,8 +389,10 @@ Stream flow control
 ===================
 
 ``stream_in_ready`` is low while the dispatcher stalls (plan, section
-Dispatcher), while ``mbist_en`` is high, and while the core reset is in effect
-(section Resets and transfers below).
+Dispatcher), from the second cycle after ``mbist_en`` rises until the second
+cycle after it falls, and while the core reset is in effect (section Resets
+and transfers below). The top registers ``mbist_en`` beside its pin before
+any logic uses it.
 
 ``stream_in_space`` is registered. Bit t is high when tag t is not open, when
 it is dropping, or when its lane has at least five credits. Five covers the
@@ -847,7 +849,8 @@ Modes and resets
    * - ``mbist_en`` rises.
      - Allowed only with no traffic in flight, that is with LANE_BUSY 0 in
        all tiles and all lines taken by the L2. While ``mbist_en`` is high,
-       ``stream_in_ready`` is low and the top sends nothing to the tiles. The
+       ``stream_in_ready`` is low (from its second cycle) and the top sends
+       nothing to the tiles. The
        test overwrites the tables, so afterwards TILES_LOADED is 0, each
        tile's FILE shows valid 0, and a slice open before the next file
        header is a NO_FILE error. Raised with traffic in flight, the outcome

@@ -11,6 +11,7 @@ module txc_test_control
   // MEMORY TEST (top clock)
   input  logic rst,
   input  logic mbist_en,
+  output logic mbist_request,     // mbist_en registered, one cycle ahead of mbist_run
   output logic mbist_run,
   input  logic [TILES-1:0] tile_mbist_done,
   input  logic [TILES-1:0] tile_mbist_fail,
@@ -106,6 +107,16 @@ module txc_test_control
   logic [TILES-1:0] done_q;
   logic [TILES-1:0] fail_q;
 
+  // mbist_en comes from the south edge, far from the stream input and the tiles, so it is registered beside its pin
+  // before anything uses it.
+  always_ff @(posedge top_clk) begin
+    if (rst) begin
+      mbist_request <= 1'b0;
+    end else begin
+      mbist_request <= mbist_en;
+    end
+  end
+
   always_ff @(posedge top_clk) begin
     if (rst) begin
       mbist_run <= 1'b0;
@@ -114,7 +125,7 @@ module txc_test_control
       mbist_done <= 1'b0;
       mbist_fail <= 1'b0;
     end else begin
-      mbist_run <= mbist_en;
+      mbist_run <= mbist_request;
       done_q <= tile_mbist_done;
       fail_q <= tile_mbist_fail;
       mbist_done <= mbist_run & (&done_q);

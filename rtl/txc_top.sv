@@ -41,6 +41,7 @@ module txc_top
   logic [TILES-1:0] tile_clk;
   logic rst_early;
   logic rst;
+  logic mbist_request;
   logic mbist_run;
   logic [TILES-1:0] tile_mbist_done;
   logic [TILES-1:0] tile_mbist_fail;
@@ -53,6 +54,7 @@ module txc_top
     .top_clk(top_clk),
     .rst(rst),
     .mbist_en(mbist_en),
+    .mbist_request(mbist_request),
     .mbist_run(mbist_run),
     .tile_mbist_done(tile_mbist_done),
     .tile_mbist_fail(tile_mbist_fail),
@@ -80,7 +82,7 @@ module txc_top
     .clk(top_clk),
     .rst(rst),
     .rst_early(rst_early),
-    .mbist_request(mbist_en),
+    .mbist_request(mbist_request),
     .stream_in_valid(stream_in_valid),
     .stream_in_ready(stream_in_ready),
     .stream_in_data(stream_in_data),
