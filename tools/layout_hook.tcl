@@ -11,3 +11,10 @@ set ::tree_repair_options {-skip_placing_again}
 # A repair that leaves the clock missed still closes the ends within reach, so that the figures show the few
 # paths that need a change of design and not every end behind them.
 set_opt_config -close_reachable 1
+
+# PLACEMENT EFFORT
+# Placement ends within a few ps of the clock at both levels, where the extra setup repair of the higher effort
+# pays. The other stages keep the normal effort, because routing at high effort takes several times as long.
+if {[info exists ::flow_stage] && $::flow_stage eq "place"} {
+  set_effort high
+}
