@@ -1,4 +1,5 @@
 source flow/common.tcl
+set flow_stage place
 read_stage 3_scan
 
 # SETTINGS

@@ -30,8 +30,20 @@ set antennas [check_antennas -report_file $results/6_route_antenna.rpt]
 if {$antennas > 0} { error "$antennas antenna violations after global routing" }
 
 # DETAILED ROUTE
+proc route_violations {} {
+  if {![file exists $::results/6_route_drc.rpt]} { return 0 }
+  set report [open $::results/6_route_drc.rpt]
+  set count [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+  return $count
+}
 detailed_route -output_drc $results/6_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer \
   -droute_time_limit 3600 -verbose 1
+# The router can open a knot that its first call leaves when it is called again on the wires as they stand.
+if {[route_violations] > 0} {
+  detailed_route -output_drc $results/6_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer \
+    -droute_time_limit 3600 -verbose 1
+}
 set antennas [check_antennas -report_file $results/6_route_antenna.rpt]
 
 write_stage 6_route
@@ -39,12 +51,7 @@ write_stage 6_route
 # FIGURES
 # The router's count is kept before extraction, which refuses a layout with shorts. Extraction comes after the
 # database is written, because it drops the router's patches.
-set drc_count 0
-if {[file exists $results/6_route_drc.rpt]} {
-  set report [open $results/6_route_drc.rpt]
-  set drc_count [regexp -all -line {^\s*violation type} [read $report]]
-  close $report
-}
+set drc_count [route_violations]
 set out [open $results/6_route_checks.txt w]
 puts $out "drc_violations $drc_count"
 puts $out "antenna_violations $antennas"
