@@ -25,8 +25,8 @@ of them can change a port:
    * - 3
      - ``u_predictor.group_symbol`` bit 4 inverted after an error
      - Bits 5:4 are read only for an even block without ``pred_new`` or ``pred_repeat``, and the
-       decoder gives every such block one of the two. A monitor over all twelve runs saw no
-       exception.
+       decoder gives every such block one of the two. A temporary monitor, not kept in the bench,
+       saw no exception over all twelve runs.
    * - 13
      - ``ring_size[1]`` stuck at 0 in the compare for a history ring of one entry
      - The compare differs only for ``ring_size`` 3, and the builder decodes only 0, 1 and 2.

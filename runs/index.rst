@@ -1,0 +1,191 @@
+Runs
+====
+
+One row per run that decided something. Figures are at SS with 5% OCV and ideal clocks unless the
+stage says otherwise; hold is at FF from the clock tree on. A dash means the stage does not give
+the figure. Each record below the table gives the paths, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - trial synthesis
+     - before adfc1c7
+     - tile
+     - synthesis
+     - -84
+     - -
+     - -
+     - -
+     - -
+     - 17,456
+   * - trial synthesis
+     - before adfc1c7
+     - top
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7,883
+   * - behavioural clock mux
+     - before adfc1c7
+     - tile
+     - placement
+     - -4,453
+     - -1,871
+     - -
+     - -
+     - -
+     - 19,268
+   * - kit-cell clock mux
+     - before adfc1c7
+     - tile
+     - placement
+     - -0.6
+     - -0.0
+     - -2.0
+     - -
+     - -
+     - 19,268
+   * - unregistered tile ports
+     - before 6821e60
+     - top
+     - placement
+     - -669
+     - -375
+     - 8.3
+     - -
+     - -
+     - 7,790
+   * - lane regions beside their macros
+     - d4ebd44
+     - tile
+     - placement
+     - -95
+     - -30.1
+     - -3.3
+     - -
+     - -
+     - 17,857
+   * - lane loop and merger ports
+     - e076609
+     - tile
+     - placement
+     - 0.7
+     - 0
+     - -14.9
+     - -
+     - -
+     - 17,900
+   * - lane loop and merger ports
+     - e076609
+     - top
+     - placement
+     - -113
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - spine paths before
+     - c91c17d
+     - tile
+     - placement
+     - +0.7
+     - 0
+     - -14.9
+     - -
+     - -
+     - 31,200 (design)
+   * - spine paths before
+     - c91c17d
+     - top
+     - placement
+     - -96.1
+     - -30.3
+     - 3.9
+     - -
+     - -
+     - -
+   * - table builder region
+     - relays, tile pins and a builder region, not committed
+     - top
+     - placement
+     - -417.3
+     - -200.0
+     - -2.6
+     - -
+     - -
+     - -
+   * - two modes in placement
+     - 3ccc389 with both modes in placement, not committed
+     - top
+     - placement
+     - -418.3
+     - -145.8
+     - 19.1
+     - -
+     - -
+     - -
+   * - spine pipelining
+     - e5b6f39
+     - tile
+     - placement
+     - +15.9
+     - 0
+     - -11.1
+     - -
+     - -
+     - 30,991 (design)
+   * - spine pipelining
+     - e5b6f39
+     - top
+     - placement
+     - +4.7
+     - 0
+     - 21.9
+     - -
+     - -
+     - -
+   * - first tile back end
+     - e5b6f39
+     - tile
+     - clock tree
+     - -72.6
+     - -6.7
+     - 0.7 (SS)
+     - -
+     - -
+     - -
+   * - first tile back end
+     - e5b6f39
+     - tile
+     - detailed route
+     - -137.2 (global route)
+     - -22.8
+     - -4.3
+     - 0
+     - 6
+     - -
+
+Records
+-------
+
+- ``trial_synthesis.rst``: cell and flop counts, the choice of ``LANES`` and the scan chain count.
+- ``clock_mux.rst``: the ring clock mux that let the core clock into the ring domain.
+- ``mutant_baseline.rst``: the design as Yosys reads it differed from the RTL.
+- ``lane_timing.rst``: the lane's Huffman loop and the merger's tile ports at placement.
+- ``spine_timing.rst``: the paths between the spine and the far tiles, and the shift-mode gate enables.
+- ``mutant_survivors.rst``: the tests that caught two more mutants and the five survivors that no port shows.
+- ``tile_back_end.rst``: the tile's first clock tree and route.
