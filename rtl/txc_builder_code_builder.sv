@@ -60,6 +60,7 @@ module txc_builder_code_builder (
   // One length per cycle. Limits are kept without their trailing zero bits, and offsets shift
   // in from the top so that length 1 lands at the bottom after sixteen steps.
   logic        running;
+  logic        last_check;              // the cycle after the last length
   logic [3:0]  step;                    // length minus one
   logic [17:0] code;
   logic [10:0] rank;
@@ -67,12 +68,17 @@ module txc_builder_code_builder (
   logic [10:0] count_now;
   logic [17:0] code_end;
   logic [11:0] offset_now;
-  logic        over_now;
+  logic [4:0]  check_shift;
+  logic        over_before;
 
   assign code_end = code + {7'd0, count_now};
   assign offset_now = base_held + {1'b0, rank} - code[11:0];
-  assign over_now = code_end > (18'd2 << step);
   assign ready = !running;
+
+  // Oversubscription of a length is judged a cycle later on the registered first code of the next length,
+  // which keeps the code add out of the compare. The last length is judged in a cycle of its own.
+  assign check_shift = last_check ? 5'd16 : {1'b0, step};
+  assign over_before = code > (18'd2 << check_shift);
 
   // The count of the next length is read a cycle ahead, to keep the count select out of the
   // code add and the oversubscription compare. A build may start while the last addition is
@@ -91,6 +97,7 @@ module txc_builder_code_builder (
   always_ff @(posedge clk) begin
     if (rst || cancel) begin
       running <= 1'b0;
+      last_check <= 1'b0;
       step <= '0;
       code <= '0;
       rank <= '0;
@@ -100,22 +107,28 @@ module txc_builder_code_builder (
       oversubscribed <= 1'b0;
     end else if (build && !running) begin
       running <= 1'b1;
+      last_check <= 1'b0;
       step <= '0;
       code <= '0;
       rank <= '0;
       base_held <= base;
       oversubscribed <= 1'b0;
     end else if (running) begin
-      offsets <= {offset_now, offsets[16*12-1:12]};
-      code <= code_end << 1;
-      rank <= rank + count_now;
-      if (over_now) begin
+      if (over_before) begin
         oversubscribed <= 1'b1;
       end
-      step <= step + 4'd1;
-      if (step == 4'd15) begin
+      if (last_check) begin
         running <= 1'b0;
-        used_count <= rank + count_now;
+        last_check <= 1'b0;
+      end else begin
+        offsets <= {offset_now, offsets[16*12-1:12]};
+        code <= code_end << 1;
+        rank <= rank + count_now;
+        step <= step + 4'd1;
+        if (step == 4'd15) begin
+          last_check <= 1'b1;
+          used_count <= rank + count_now;
+        end
       end
     end
   end
@@ -128,7 +141,7 @@ module txc_builder_code_builder (
     always_ff @(posedge clk) begin
       if (rst) begin
         limit <= '0;
-      end else if (running && step == 4'(l - 1)) begin
+      end else if (running && !last_check && step == 4'(l - 1)) begin
         limit <= code_end[l:0];
       end
     end
