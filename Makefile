@@ -16,7 +16,7 @@ CORNERS := SS TT FF
 .DELETE_ON_ERROR:
 .PHONY: all FORCE ci lint bench macro-views signoff-design signoff-mutants synth-tile floorplan-tile power-tile scan-tile place-tile \
 	abstract-tile synth-top floorplan-top power-top scan-top place-top early-tile early-top \
-	check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-bad check-timing mode-timing \
+	check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-bad check-timing mode-timing check-route \
 	equiv equiv-tile equiv-top clean
 
 all: place-top
@@ -128,6 +128,10 @@ mode-timing: $(MODE_TIMING)
 
 check-timing: $(MODE_TIMING)
 	python3 scripts/check_timing.py $(MODE_TIMING)
+
+# CHECKS OF THE ROUTED LEVELS
+check-route: $(TILE)/6_route.odb $(TOP)/6_route.odb
+	python3 scripts/check_route.py $(TILE) $(TOP)
 
 check-floorplan: check-floorplan-tile check-floorplan-top
 

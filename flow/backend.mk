@@ -69,3 +69,6 @@ $(PICTURE_DIR)/txc_top.png: $(TOP)/6_final.odb $(TILE_VIEWS)/txc_tile.lef flow/p
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/6_final.def BLOCK_LEFS=$(TILE_VIEWS)/txc_tile.lef IMAGE=$@ WIDTH=900 \
 		openroad -exit flow/picture.tcl > $(PICTURE_DIR)/txc_top_picture.log 2>&1 \
 		|| { tail -20 $(PICTURE_DIR)/txc_top_picture.log; exit 1; }
+
+# The top's tree and everything after it time the tiles by their routed views.
+$(TOP)/5_cts.stamp: $(foreach corner,SS FF,$(TILE_VIEWS)/txc_tile_$(corner).lib) $(TILE_VIEWS)/txc_tile.lef

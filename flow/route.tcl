@@ -52,9 +52,23 @@ write_stage 6_route
 # The router's count is kept before extraction, which refuses a layout with shorts. Extraction comes after the
 # database is written, because it drops the router's patches.
 set drc_count [route_violations]
+# A signal net with two or more pins and no wire counts as unrouted.
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { incr unrouted }
+}
 set out [open $results/6_route_checks.txt w]
 puts $out "drc_violations $drc_count"
 puts $out "antenna_violations $antennas"
+puts $out "unrouted_nets $unrouted"
 close $out
-extract_routed_parasitics 6_route
+# Extraction refuses a layout with shorts. Such a route is timed on its global routes instead, and its
+# violations fail the route check.
+if {$drc_count == 0} {
+  extract_routed_parasitics 6_route
+} else {
+  estimate_parasitics -global_routing
+}
 report_stage 6_route

@@ -1,0 +1,45 @@
+Tile clock tree and route
+=========================
+
+The tile's first pass through the clock tree and routing ran on the placement of commit e5b6f39
+and again on that of 8de2bd9, with the stage scripts of ``flow/backend.mk`` at 8 threads. The tree
+takes the SRAM clock pins off the clock, builds the register tree with SLVT buffers, and hangs each
+macro on the branch of its nearest leaf.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (8de2bd9)
+     - SS setup WNS / TNS
+     - FF hold WNS / TNS
+     - Router violations
+   * - placement (ideal clocks)
+     - -1.4 ps / -0.0 ns
+     - -12.9 ps (SS, ideal)
+     - -
+   * - clock tree
+     - -65.1 ps / -9.0 ns
+     - -2.2 ps / -0.01 ns
+     - -
+   * - global route
+     - -149.1 ps / -40.5 ns
+     - -4.4 ps / -0.04 ns
+     - -
+   * - detailed route, extracted
+     - -78.2 ps / -5.4 ns
+     - -5.1 ps / -0.12 ns
+     - 0
+
+Insertion from the tile's clock pin is 197.5 to 272.2 ps at SS and 131.7 to 175.0 ps at FF, with
+74.7 ps of skew at SS. The latest sinks are the SRAM clock pins behind their own buffers, and the
+earliest are lane registers on short branches. The plan allows 210 ps nominal and 35 ps of skew,
+so the tree misses both. The largest setup skew runs from a feed register clocked at 266 ps to a
+lane register clocked at 201 ps, and the setup misses after the tree follow that skew.
+
+On e5b6f39 the first detailed route left six violations (a short, cut spacing and end-of-line
+keep-out) in one knot of three nets at (189.3, 55.2) on M3 and M4, and extraction refused the
+layout. The route stage now calls the router a second time when violations remain; on 8de2bd9 the
+first call ended clean. Antenna checks found nothing, because the kit's technology LEF has no
+antenna rules.
+
+Not yet done: the tree's skew, hold repair to zero at FF, and the tile's routed views for the top.
