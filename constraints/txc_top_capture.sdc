@@ -41,6 +41,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # RESETS
 # Both resets are asynchronous at the pins and go only to the local synchronizers of the top and of every tile,
-# so each is bounded to two core periods and has no hold check.
-set_max_delay 1666 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# and neither has a hold check. The core reset is bounded to two core periods. In the test modes the ring stops run
+# on clk, and their reset only sets them up before a pattern, so the ring reset keeps the bound of half a ring
+# period that it has in functional mode.
+set_max_delay 1666 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
