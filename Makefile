@@ -161,7 +161,7 @@ $(FLOW)/macros/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/macro_view.py
 
 # SIGN-OFF CHECKS
 signoff-design: $(MACRO_VIEWS)
-	signoff run signoff/txc_top.toml --only lock,design,bench
+	signoff run signoff/txc_top.toml --only lock,design,bench,coverage
 
 signoff-mutants: $(MACRO_VIEWS)
 	signoff run signoff/txc_top.toml --only mutants

@@ -1,5 +1,5 @@
 # BACK END
-.PHONY: cts-tile route-tile finish-tile gds-tile views-tile cts-top route-top finish-top gds-top pictures
+.PHONY: cts-tile route-tile finish-tile gds-tile views-tile cts-top route-top finish-top gds-top pictures pictures-placed
 
 BACKEND_SCRIPTS := flow/corners.tcl
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -55,7 +55,18 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TILE)/6_final.gds $(TILE_VIEWS)/txc_til
 		|| { tail -20 $(TOP)/6_final_gds.log; exit 1; }
 
 # PICTURES
-# Small pictures of the routed levels, drawn from their DEF files without the supply straps.
+# Small pictures of the placed levels for the documents, and of the routed levels, drawn from their DEF files
+# without the supply straps. The placed pictures in doc/images are made by 'make pictures-placed'.
+pictures-placed: doc/images/txc_tile_placed.png doc/images/txc_top_placed.png
+
+doc/images/txc_tile_placed.png: $(TILE)/4_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(TILE)/4_place.def IMAGE=$@ WIDTH=900 openroad -exit flow/picture.tcl \
+		> $(TILE)/picture.log 2>&1 || { tail -20 $(TILE)/picture.log; exit 1; }
+
+doc/images/txc_top_placed.png: $(TOP)/4_place.odb $(TILE)/txc_tile.lef flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/4_place.def BLOCK_LEFS=$(TILE)/txc_tile.lef IMAGE=$@ WIDTH=900 \
+		openroad -exit flow/picture.tcl > $(TOP)/picture.log 2>&1 || { tail -20 $(TOP)/picture.log; exit 1; }
+
 PICTURE_DIR := build/backend
 pictures: $(PICTURE_DIR)/txc_tile.png $(PICTURE_DIR)/txc_top.png
 

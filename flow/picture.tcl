@@ -12,4 +12,8 @@ foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
   foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
 }
-save_image -width $::env(WIDTH) $::env(IMAGE)
+# Cells a few pixels wide are not drawn, so the layout is drawn four times as wide and then scaled down.
+set large [file rootname $::env(IMAGE)]_large.png
+save_image -width [expr {4 * $::env(WIDTH)}] $large
+exec convert $large -resize $::env(WIDTH)x $::env(IMAGE)
+file delete $large

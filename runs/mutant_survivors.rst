@@ -13,8 +13,9 @@ c91c17d the bench caught 23 of 30 and 18 of 20. Two new checks caught two more:
   to 16 bits, so 16-bit codes are decoded. Mutant 25 (a term of ``first_below`` stuck at 0) makes a
   16-bit code consume no bits and writes wrong line data.
 
-That gives 25 of 30 on the RTL of c91c17d. Five drawn survivors remain, and by our analysis none
-of them can change a port:
+That gives 25 of 30 on the RTL of c91c17d, and again after the spine changes (commit 66f9558),
+where the repacker's survivor is number 25. The same five drawn survivors remain, and by our
+analysis none of them can change a port (numbers of the c91c17d draw):
 
 .. list-table::
    :header-rows: 1
