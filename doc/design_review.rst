@@ -29,8 +29,7 @@ corrupts the output, and a moderate one costs margin or throughput only.
        rank, ranks of the repeat, run and escape symbols), and the map read
        follows the loop.
      - bench run ``all_delta``, one block in four cycles per lane, and placed
-       timing of the tile at SS (``make check-timing``, open in
-       ``signoff/pending``)
+       timing of the tile at SS (``make check-timing``)
    * - R2
      - The stream is in order and a lane buffers two words. A 25th slice
        opened while all 24 lanes are mid-slice deadlocks the dispatcher.
@@ -214,12 +213,13 @@ corrupts the output, and a moderate one costs margin or throughput only.
 Status
 ======
 
-Every bench run named above passes on the complete RTL. These checks are
-still planned, because the levels are placed but not yet routed:
+Every bench run named above passes on the complete RTL. Both levels are placed,
+and the tile meets placed timing in every mode. These checks are still
+planned or open:
 
-- the insertion and skew script on the levels with their clock trees,
+- the insertion and skew script on the levels with their clock trees, which
+  now stand but miss the budgets of R8,
 - the congestion map of the top's global route,
 - the sign-off timing, port budget and crossing checks on the routed levels.
 
-Placed timing misses at both levels stand in ``signoff/pending`` with their
-figures.
+Open misses stand in ``signoff/pending`` with their figures.

@@ -178,6 +178,56 @@ the figure. Each record below the table gives the paths, the cause and the fix.
      - 0
      - 6
      - -
+   * - builder loop and mbist register
+     - afa8ce3
+     - tile
+     - placement
+     - +8.0
+     - 0
+     - -13.0
+     - -
+     - -
+     - -
+   * - builder loop and mbist register
+     - afa8ce3
+     - top
+     - placement
+     - -22.2
+     - -0.64
+     - 22.3
+     - -
+     - -
+     - -
+   * - first pass to GDS
+     - 66f9558
+     - tile
+     - detailed route
+     - -103.6
+     - -13.1
+     - -1.9 (FF)
+     - 0
+     - 0
+     - -
+   * - first pass to GDS
+     - 66f9558
+     - top
+     - clock tree
+     - -680.5
+     - -1,831
+     - -133.3 (FF)
+     - -
+     - -
+     - -
+   * - first pass to GDS
+     - 66f9558
+     - top
+     - detailed route
+     - -548.0 (global route)
+     - -473
+     - -58.5 (FF)
+     - 0
+     - 66
+     - -
 
 Records
 -------
@@ -189,3 +239,4 @@ Records
 - ``spine_timing.rst``: the paths between the spine and the far tiles, and the shift-mode gate enables.
 - ``mutant_survivors.rst``: the tests that caught two more mutants and the five survivors that no port shows.
 - ``tile_back_end.rst``: the tile's first clock tree and route.
+- ``top_back_end.rst``: both levels to GDS, the top's clock balance and its router violations.

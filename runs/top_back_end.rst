@@ -1,0 +1,56 @@
+First pass of both levels to GDS
+================================
+
+``make gds-top`` took the layout of commit 66f9558 through the tile's clock tree, route, fill,
+views and GDS, then the top's designed trunk, route, fill and GDS, in 38 minutes at 8 threads. Both
+levels reach GDS at full size. Neither is clean, and neither has had a whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - SS setup WNS / TNS
+     - FF hold WNS / TNS
+     - Router violations
+   * - tile
+     - detailed route, extracted
+     - -103.6 ps / -13.1 ns
+     - -1.9 ps / -0.01 ns
+     - 0
+   * - top
+     - clock tree
+     - -680.5 ps / -1,831 ns
+     - -133.3 ps / -2.1 ns
+     - -
+   * - top
+     - global route
+     - -591.8 ps / -386 ns
+     - -12.6 ps (SS)
+     - -
+   * - top
+     - detailed route, on global routes
+     - -548.0 ps / -473 ns
+     - -58.5 ps / -0.53 ns
+     - 66
+
+The tile routes clean with no antenna faults and no unrouted net. Its setup misses follow the
+tree's skew, as ``tile_back_end.rst`` describes.
+
+At the top the tree reaches the six tile clock pins at 561.6 to 566.5 ps, and the top's own
+registers were padded to 774.8 ps to match the tiles' internal insertion. The tiles' routed
+timing models, however, are written with their clock tree in place, so their arcs already carry
+that insertion: a line data output comes 285 ps after the tile's clock pin in the routed SS model
+against 75 ps in the placed one, and a feed data input needs -17 ps of setup against +69 ps. The
+top's registers therefore launch about 210 ps late against the tiles, and the largest setup skew
+runs from a feed copy clocked at 837 ps to the pin of tile 2 at 524 ps. The top's registers must
+be balanced to the tile pins instead. The pin-to-pin spread of 4.9 ps meets
+the 30 ps of the plan, but the 565 ps to a tile pin misses the plan's 380 ps.
+
+All 66 router violations are M6 spacing between the top's VDD and the east edge of ``u_tile1`` at
+x = 597.834 um, one every 5.4 um up the tile. No other tile shows them, so the top's M6 grid and
+that tile's edge meet at a distance that the 0.432 um tile grid does not cure. Because of
+the shorts the route was timed on its global routes.
+
+Not done: the top's register balance, the M6 keep-out at the tile edges, hold repair at FF, the
+trunk's insertion, and every sign-off run of the routed levels.
