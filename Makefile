@@ -195,15 +195,15 @@ bench: signoff-design
 
 # CONTINUOUS INTEGRATION
 # Two heavy runs at most go side by side, as the machine is shared: the mutants beside the layout flow, then the
-# two early sign-off runs. The back end then takes both levels to GDS, and the route check holds their router
-# violations, unrouted nets and slack to signoff/pending.
+# two early sign-off runs. The back end then takes both levels to GDS. The timing and route checks, which hold
+# placed slack and the routed levels' violations and slack to signoff/pending, come last and both run.
 ci: lint signoff-design
 	$(MAKE) -j2 signoff-mutants place-top
 	$(MAKE) -j4 mode-timing
-	$(MAKE) check-timing check-floorplan check-floorplan-bad equiv
+	$(MAKE) check-floorplan check-floorplan-bad equiv
 	$(MAKE) -j2 early-tile early-top
 	$(MAKE) gds-top
-	$(MAKE) check-route
+	$(MAKE) -k check-timing check-route
 
 clean:
 	rm -rf $(FLOW)/txc_tile $(FLOW)/txc_top $(FLOW)/macros

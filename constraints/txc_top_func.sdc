@@ -43,16 +43,15 @@ set_output_delay {*}$outside -min 0 [get_ports {mbist_done mbist_fail}]
 # SCAN PORTS
 # Scan data moves only in shift mode, whose constraints time these ports with the phase clocks. Here scan_en is held
 # at 0, so every scan flop takes its functional input and the scan ports carry nothing that the design keeps; the
-# equivalence check of the stitched netlists with scan_en at 0 proves it. A chain that starts or ends on a ring_clk
-# flop still crosses between the clocks, so those paths keep a bound, of one ring period.
+# equivalence check of the stitched netlists with scan_en at 0 proves it. Every path from or to a scan port is
+# bounded to one ring period rather than cut, because a chain that starts or ends on a ring_clk flop crosses between
+# the clocks, and which chain does so follows the placement.
 set_input_delay {*}$outside -max 83 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 83 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-set_false_path -from [get_ports scan_in*] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -to [get_ports scan_out*]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks ring_clk]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_ports scan_out*]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay 10000 -ignore_clock_latency -to [get_ports scan_out*]
 
 # RING
 set ring_outside [at_mean_arrival ring_clk]
