@@ -753,7 +753,7 @@ Scan and shift phases
 Scan uses SDFHx1 flops, swapped and stitched by script. Each chain stays
 inside one tile or inside the top and connects straight to the top-level
 ``scan_in`` and ``scan_out`` ports. The chain counts follow the synthesized
-flop counts (24,171 scan flops a tile and 22,650 at the top at commit e5b6f39):
+flop counts (24,171 scan flops a tile and 22,652 at the top at commit 2900e3c):
 a tile has 50 chains and the top 42, so ``scan_in`` and ``scan_out`` are
 6 x 50 + 42 = 342 bits wide. A chain may hold 600 flops, and we plan at most 560
 to leave room for ECO flops, so a tile chain holds about 484 and a top chain
@@ -770,7 +770,7 @@ the groups are 1.667 ns apart. The gates are ``u_tile_gate0`` to
 clocks ``shift_ph0`` to ``shift_ph3`` in the shift constraints, so each path
 between phases is timed with its real offset.
 
-.. list-table:: Shift edge share (24,171 scan flops a tile, 22,650 at the top, 167,676 in all)
+.. list-table:: Shift edge share (24,171 scan flops a tile, 22,652 at the top, 167,678 in all)
    :header-rows: 1
    :widths: 14 16 26 22 22
 
@@ -797,7 +797,7 @@ between phases is timed with its real offset.
    * - 3
      - ``shift_ph3``
      - top
-     - 22,650
+     - 22,652
      - 13.5%
 
 Two tiles of six carry less than a third of all scan flops whatever the tile

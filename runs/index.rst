@@ -228,6 +228,46 @@ the figure. Each record below the table gives the paths, the cause and the fix.
      - 0
      - 66
      - -
+   * - scan bounds (CI run)
+     - 2900e3c
+     - tile
+     - placement
+     - +8.0
+     - 0
+     - -13.0
+     - -
+     - -
+     - -
+   * - scan bounds (CI run)
+     - 2900e3c
+     - top
+     - placement
+     - +1.2
+     - 0
+     - 19.5
+     - -
+     - -
+     - -
+   * - scan bounds (CI run)
+     - 2900e3c
+     - tile
+     - detailed route
+     - -103.6
+     - -13.1
+     - -1.9 (FF)
+     - 0
+     - 0
+     - -
+   * - scan bounds (CI run)
+     - 2900e3c
+     - top
+     - detailed route
+     - -548.7 (global route)
+     - -406
+     - -110.9 (FF)
+     - 0
+     - 66
+     - -
 
 Records
 -------

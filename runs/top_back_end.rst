@@ -52,5 +52,10 @@ x = 597.834 um, one every 5.4 um up the tile. No other tile shows them, so the t
 that tile's edge meet at a distance that the 0.432 um tile grid does not cure. Because of
 the shorts the route was timed on its global routes.
 
+The CI run of commit 2900e3c repeats the pass on a slightly different top placement: the tile's
+figures are the same, the top reaches its tile pins at 563.1 to 569.2 ps, misses setup by
+548.7 ps (TNS -406 ns) and hold at FF by 110.9 ps, and its 66 violations split between the two
+centre tiles, ``u_tile1`` and ``u_tile4``.
+
 Not done: the top's register balance, the M6 keep-out at the tile edges, hold repair at FF, the
 trunk's insertion, and every sign-off run of the routed levels.
