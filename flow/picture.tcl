@@ -15,5 +15,5 @@ foreach net [[ord::get_db_block] getNets] {
 # Cells a few pixels wide are not drawn, so the layout is drawn four times as wide and then scaled down.
 set large [file rootname $::env(IMAGE)]_large.png
 save_image -width [expr {4 * $::env(WIDTH)}] $large
-exec convert $large -resize $::env(WIDTH)x $::env(IMAGE)
+exec convert $large -resize $::env(WIDTH)x -colors 64 PNG8:$::env(IMAGE)
 file delete $large
