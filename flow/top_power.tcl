@@ -35,7 +35,10 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # TILE GRID
-define_pdn_grid -name tiles -macro -cells txc_tile -voltage_domains CORE
+# The halo keeps the top's M5 and M6 straps half a micron clear of each tile's edge. Cut at the edge itself, the M6
+# straps ended 62 nm short of the tiles' M6 wiring, under the wide-metal spacing rule, wherever a tile's edge falls
+# off the straps' own grid.
+define_pdn_grid -name tiles -macro -cells txc_tile -voltage_domains CORE -halo 0.5
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
