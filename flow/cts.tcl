@@ -26,7 +26,9 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL {*}[t
 # SRAMS ON THE REGISTER TREE
 # Each macro gets a buffer of its own beside its nearest registers, driven from the net that feeds their leaf
 # buffer, so that it is clocked through as many stages as they are. Hung on that net directly, the macro's clock
-# pin slowed the net and every leaf behind it by up to 150 ps.
+# pin slowed the net and every leaf behind it by up to 150 ps. The macro's buffer is the same cell as that leaf
+# buffer: a weaker one left the macros 50 to 75 ps after the registers on the routed tile, the largest skew of the
+# tree and the launch of its worst setup paths (runs/tile_back_end.rst).
 set leaves {}
 foreach clock_pin [all_registers -clock clk -clock_pins -edge_triggered] {
   set inst [$block findInst [get_full_name [get_cells -of_objects $clock_pin]]]
@@ -52,10 +54,10 @@ foreach pin $macro_clock_pins {
   set branch [[$leaf_buffer findITerm A] getNet]
   $pin connect $branch
   set macro [[$pin getInst] getName]
-  insert_buffer -load_pins [get_pins $macro/clk] -buffer_cell BUFx4f_ASAP7_75t_SL \
+  insert_buffer -load_pins [get_pins $macro/clk] -buffer_cell [[$leaf_buffer getMaster] getName] \
     -location [list [expr {double($leaf_x) / [$block getDbUnitsPerMicron]}] [expr {double($leaf_y) / [$block getDbUnitsPerMicron]}]] \
     -buffer_name clock_macro -net_name clock_macro
-  puts "CTS macro $macro on [$branch getName] beside [$leaf_buffer getName]"
+  puts "CTS macro $macro on [$branch getName] beside [$leaf_buffer getName] ([[$leaf_buffer getMaster] getName])"
 }
 detailed_placement
 
