@@ -61,10 +61,14 @@ set_output_delay {*}$ring_outside -max 5000 [get_ports {ring_out_valid ring_out_
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data*}]
 
 # TILE RING PORTS
-# The tiles' timing model also carries the clk arcs that each tile's ring clock mux gives in test mode. Paths that
-# end at clk through the tiles' ring inputs carry no data here, so they are bounded to one ring period. Those that
-# start at clk and end at ring_clk fall under the crossing bound below.
+# The tiles' timing model also carries the clk arcs that each tile's ring clock mux gives in test mode. With
+# test_mode at 0 the mux selects ring_clk, so paths that end at clk through the tiles' ring inputs, and paths that
+# start at clk through their ring outputs, carry no data here: both are bounded to one ring period. The crossing
+# bound below would give the second kind one core period, which a ring output of tile 2 missed by 549 ps on the
+# first routed top (runs/top_back_end.rst).
 set_max_delay 10000 -ignore_clock_latency -through [get_pins {u_tile*/ring_in_valid u_tile*/ring_in_data*}] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_pins {u_tile*/ring_out_valid u_tile*/ring_out_data*}] \
+  -to [get_clocks ring_clk]
 
 # RESETS
 # Both resets are asynchronous at the pins and go only to the local synchronizers of the top and of every tile.

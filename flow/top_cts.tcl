@@ -174,7 +174,7 @@ proc pad_clock {pin measure target} {
   set before [{*}$measure]
   if {$before >= $target - 10.0} { return 0 }
   insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx4f_ASAP7_75t_SL -buffer_name clock_pad -net_name clock_pad
-  estimate_parasitics -placement
+  update_routes
   set step [expr {[{*}$measure] - $before}]
   if {$step < 1.0} { error "a buffer ahead of $pin moved its clock by [format %.1f $step] ps" }
   set count [expr {int(round(($target - $before) / $step))}]
@@ -182,7 +182,7 @@ proc pad_clock {pin measure target} {
   for {set index 1} {$index < $count} {incr index} {
     insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx4f_ASAP7_75t_SL -buffer_name clock_pad -net_name clock_pad
   }
-  estimate_parasitics -placement
+  update_routes
   return $count
 }
 
@@ -190,8 +190,21 @@ proc column_arrival {tiles} {
   expr {([arrival u_tile[lindex $tiles 0]/clk SS] + [arrival u_tile[lindex $tiles 1]/clk SS]) / 2}
 }
 
+# Arrivals are measured on global routes. The trunk and its branches are routed at double width on M6 and M7, and
+# the placement estimate, which knows no such rule, read the tile clock pins 100 to 145 ps later than the routes did
+# (runs/top_back_end.rst). Balanced on that estimate, the top's registers came out late against the tiles.
+proc update_routes {} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
+global_route
+estimate_parasitics -global_routing
+global_route -start_incremental
+
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 set ::clock_tree_built 1
 
 # The centre column has no branch wire and comes early: it is padded to the mean of the outer columns.
@@ -213,15 +226,17 @@ puts [format "CTS %d buffers ahead of the top's gate: top registers at %.1f ps" 
 detailed_placement
 
 # REPAIR AFTER THE TREE
+# The repairs also run on the global routes, so that they see the clock as balanced.
 read_constraints_after_tree
-estimate_parasitics -placement
+update_routes
 repair_design
 repair_timing -setup {*}[tool_options tree_repair_options]
 repair_timing -hold -hold_margin 10 {*}[tool_options tree_repair_options]
 detailed_placement
+global_route -end_incremental
 check_placement
 
 # FIGURES
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_stage 5_cts
 write_stage 5_cts
