@@ -19,16 +19,32 @@ module fakeram_256x64 (
   reg        fault;
 
   // FAULT SELECTION
-  // +sram_fault=TEXT forces read bit 0 high in every instance whose path contains TEXT.
+  // +sram_fault=TEXT forces read bit 0 high in every instance whose path holds each dot-separated part of TEXT, in
+  // order. A netlist that flattens the hierarchy into escaped names, such as u_tile2.\u_u_sel_bank1.u_macro, keeps
+  // the parts though not the dots between them.
   initial begin : select_fault
     string text;
     string path;
+    string part;
+    int from;
+    int found;
     fault = 1'b0;
     path = $sformatf("%m");
-    if ($value$plusargs("sram_fault=%s", text)) begin
-      for (int start = 0; start + text.len() <= path.len(); start++) begin
-        if (text.len() > 0 && path.substr(start, start + text.len() - 1) == text) begin
-          fault = 1'b1;
+    if ($value$plusargs("sram_fault=%s", text) && text.len() > 0) begin
+      fault = 1'b1;
+      from = 0;
+      part = "";
+      for (int index = 0; index <= text.len(); index++) begin
+        if (index == text.len() || text.substr(index, index) == ".") begin
+          found = -1;
+          for (int start = from; start + part.len() <= path.len(); start++) begin
+            if (found < 0 && path.substr(start, start + part.len() - 1) == part) found = start;
+          end
+          if (found < 0) fault = 1'b0;
+          else from = found + part.len();
+          part = "";
+        end else begin
+          part = {part, text.substr(index, index)};
         end
       end
     end
