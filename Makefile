@@ -17,7 +17,7 @@ CORNERS := SS TT FF
 .PHONY: all FORCE ci lint bench macro-views signoff-design signoff-mutants synth-tile floorplan-tile power-tile scan-tile place-tile \
 	abstract-tile synth-top floorplan-top power-top scan-top place-top early-tile early-top \
 	check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-bad check-timing mode-timing check-route \
-	equiv equiv-tile equiv-top clean
+	equiv equiv-tile equiv-top signoff-tile signoff-top clean
 
 all: place-top
 
@@ -171,7 +171,17 @@ early-tile: $(TILE)/4_place.odb $(MACRO_VIEWS)
 
 early-top: $(TOP)/4_place.odb abstract-tile $(MACRO_VIEWS)
 	python3 scripts/bump_sources.py --check $(TOP)/4_place.def signoff/txc_top.toml
-	signoff run signoff/txc_top.toml --early $(TOP)/4_place.def
+	signoff run signoff/txc_top.toml --early $(TOP)/4_place.def -D tile_views=$(TILE)
+
+# WHOLE SIGN-OFF RUNS
+# Every check on the routed levels, the tile first, since the top's run reads the tile's report from
+# build/signoff/txc_tile. Each takes the machine's memory for tens of minutes, so they run one at a time and
+# outside CI; --record adds the figures to runs/signoff.csv.
+signoff-tile: $(TILE)/6_final.gds views-tile $(MACRO_VIEWS)
+	signoff run signoff/txc_tile.toml -j 8 --record
+
+signoff-top: $(TOP)/6_final.gds views-tile $(MACRO_VIEWS)
+	signoff run signoff/txc_top.toml -j 8 --record
 
 # EQUIVALENCE
 equiv: equiv-tile equiv-top

@@ -12,6 +12,11 @@ global_placement -timing_driven -density 0.70
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
+# PORT BUFFERS
+# Every input and output port gets a buffer of its own beside its pin, so that no port drives or is driven by the
+# logic directly. Without them 58 of the tile's output ports met their logic unbuffered.
+buffer_ports -inputs -outputs
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design

@@ -30,6 +30,8 @@ set antennas [check_antennas -report_file $results/6_route_antenna.rpt]
 if {$antennas > 0} { error "$antennas antenna violations after global routing" }
 
 # DETAILED ROUTE
+# Signal wires start at M2, as in global routing; M1 keeps to the cells' own pins. Wires that the router drew on M1
+# broke the kit's rule that a V0 cut be exactly as wide as the M1 over it (V0.M1.AUX.3) at three places in the tile.
 proc route_violations {} {
   if {![file exists $::results/6_route_drc.rpt]} { return 0 }
   set report [open $::results/6_route_drc.rpt]
@@ -37,11 +39,11 @@ proc route_violations {} {
   close $report
   return $count
 }
-detailed_route -output_drc $results/6_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer \
+detailed_route -output_drc $results/6_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
   -droute_time_limit 3600 -verbose 1
 # The router can open a knot that its first call leaves when it is called again on the wires as they stand.
 if {[route_violations] > 0} {
-  detailed_route -output_drc $results/6_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer \
+  detailed_route -output_drc $results/6_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
     -droute_time_limit 3600 -verbose 1
 }
 set antennas [check_antennas -report_file $results/6_route_antenna.rpt]
