@@ -13,7 +13,8 @@ FOUR_STATE_SIMULATION := tools/simulate.sh
 
 .PHONY: checks checks-bad check-vt-mix check-hold-area check-shift-shares check-insertion check-reset-x \
 	check-scan-shift check-scan-shift-tile check-scan-shift-top check-vt-mix-bad check-hold-area-bad \
-	check-shift-shares-bad check-insertion-bad check-reset-x-bad check-scan-shift-bad
+	check-shift-shares-bad check-insertion-bad check-reset-x-bad check-scan-shift-bad check-flat-timing \
+	check-flat-timing-bad check-ir check-ir-bad
 
 checks: check-vt-mix check-hold-area check-shift-shares check-insertion check-reset-x check-scan-shift
 
@@ -83,6 +84,41 @@ check-insertion-bad:
 	$(call expect_failure,$(CHECKS)/bad/insertion.log,^FAIL  txc_tile nominal insertion,\
 		LEVEL=txc_tile DATABASE=tests/cases/insertion/chained_clock.def SDC=tests/cases/insertion/chained_clock.sdc \
 		REPORT=$(CHECKS)/bad/insertion.txt LAYOUT_HOOK=$(LAYOUT_HOOK) $(LAYOUT) scripts/check_insertion.tcl)
+
+# FLAT TIMING
+# The routed die in every mode at SS and FF, the top's netlist with the tile's linked into each instance and the
+# tile's parasitics read by instance path. One run at a time, because each holds the whole die.
+FLAT := $(CHECKS)/flat_timing
+FLAT_TOP ?= $(TOP)/6_final
+FLAT_TILE ?= $(TILE)/6_final
+# flat_timing MODE CORNER SDC REPORT
+flat_timing = CORNER=$(2) MODE=$(1) SDC=$(3) TOP_NETLIST=$(FLAT_TOP).v TILE_NETLIST=$(FLAT_TILE).v \
+	TOP_SPEF=$(FLAT_TOP).spef TILE_SPEF=$(FLAT_TILE).spef REPORT=$(4) $(LAYOUT) scripts/flat_timing.tcl
+
+check-flat-timing: $(FLAT_TOP).v $(FLAT_TILE).v
+	@mkdir -p $(FLAT)
+	@status=0; for mode in $(MODES); do for corner in SS FF; do \
+		log=$(FLAT)/$${mode}_$$corner.log; \
+		$(call flat_timing,$$mode,$$corner,constraints/txc_top_$$mode.sdc,$(FLAT)/$${mode}_$$corner.txt) > $$log 2>&1 \
+			|| status=1; \
+		grep -E '^(PASS|FAIL)  ' $$log || { echo "FAIL  $$mode $$corner: no verdict in $$log"; status=1; }; \
+	done; done; exit $$status
+
+check-flat-timing-bad: $(FLAT_TOP).v $(FLAT_TILE).v
+	$(call expect_failure,$(CHECKS)/bad/flat_timing.log,^FAIL  func SS setup,\
+		$(call flat_timing,func,SS,tests/cases/flat_timing/setup_uncertainty.sdc,$(CHECKS)/bad/flat_timing.txt))
+
+# IR DROP AT 1.25 TIMES THE WORKLOAD'S POWER
+# From the solver's reports of the whole sign-off runs of both levels; see scripts/check_ir.py.
+TILE_SIGNOFF ?= build/signoff/txc_tile
+TOP_SIGNOFF ?= build/signoff/txc_top
+
+check-ir:
+	python3 scripts/check_ir.py --tile $(TILE_SIGNOFF) --top $(TOP_SIGNOFF)
+
+check-ir-bad:
+	$(call expect_failure,$(CHECKS)/bad/ir.log,^FAIL  VDD,\
+		python3 scripts/check_ir.py --tile tests/cases/ir/tile --top tests/cases/ir/top)
 
 # RESET
 # Four-state simulation of the top's RTL with the kit's models of the cells that the RTL instantiates.

@@ -1,6 +1,11 @@
 include = "signoff/txc_top.limits.toml"
 design = "design.json"
 
+# The tile's hand-off views: those of the routed tile. The early run of the placed top reads the placed tile's
+# abstract instead (-D tile_views=build/flow/txc_tile).
+[vars]
+tile_views = "build/flow/txc_tile/views"
+
 [files]
 synth = "build/flow/txc_top/synth/netlist.v"
 def = "build/flow/txc_top/6_final.def"
@@ -59,9 +64,9 @@ sources.VSS = [["M9", 27.8, 69.0], ["M9", 27.8, 75.0], ["M9", 27.8, 81.0], ["M9"
 # HARDENED TILE
 [[macro]]
 name = "txc_tile"
-lef = "build/flow/txc_tile/txc_tile.lef"
+lef = "$tile_views/txc_tile.lef"
 gds = "build/flow/txc_tile/6_final.gds"
-lib = { slow = "build/flow/txc_tile/txc_tile_SS.lib", typical = "build/flow/txc_tile/txc_tile_TT.lib", fast = "build/flow/txc_tile/txc_tile_FF.lib" }
+lib = { slow = "$tile_views/txc_tile_SS.lib", typical = "$tile_views/txc_tile_TT.lib", fast = "$tile_views/txc_tile_FF.lib" }
 
 # MACROS INSIDE THE TILE
 # The Liberty copies keep the kit's timing and drop its power groups, because each SRAM's power
