@@ -147,6 +147,17 @@ set ring_clock [[[instance u_ring_master.u_ring_clock_mux.u_mux] findITerm Y] ge
 set tree_nets [list [$top_clock getName] ring_clk [$ring_clock getName]]
 set tree_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL {*}[tool_options tree_options]
+
+# RING CLOCK MUX AT THE ROOT
+# In test mode the ring master's registers take the top's gated clock through the ring clock mux, whose output has
+# a tree of its own. Left at a leaf of the top's tree, the mux clocked them about 120 ps after the top's other
+# registers, and shift and capture missed hold between the two by up to 145 ps at FF. The mux's clk input therefore
+# hangs on the net that the top's gate drives, ahead of its tree.
+set mux_input [[instance u_ring_master.u_ring_clock_mux.u_mux] findITerm A2]
+set top_root [[[instance u_test_control.u_top_gate.u_icg] findITerm GCLK] getNet]
+puts "CTS ring clock mux moved from [[$mux_input getNet] getName] to [$top_root getName]"
+$mux_input disconnect
+$mux_input connect $top_root
 detailed_placement
 
 # BALANCE
