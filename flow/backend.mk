@@ -56,7 +56,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TILE)/6_final.gds $(TILE_VIEWS)/txc_til
 
 # PICTURES
 # Small pictures of the placed levels for the documents, and of the routed levels, drawn from their DEF files
-# without the supply straps. The placed pictures in doc/images are made by 'make pictures-placed'.
+# without the supply straps. The pictures in doc/images are made by 'make pictures-placed' and 'make pictures'.
 pictures-placed: doc/images/txc_tile_placed.png doc/images/txc_top_placed.png
 
 doc/images/txc_tile_placed.png: $(TILE)/4_place.odb flow/picture.tcl
@@ -67,19 +67,19 @@ doc/images/txc_top_placed.png: $(TOP)/4_place.odb $(TILE)/txc_tile.lef flow/pict
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/4_place.def BLOCK_LEFS=$(TILE)/txc_tile.lef IMAGE=$@ WIDTH=900 \
 		openroad -exit flow/picture.tcl > $(TOP)/picture.log 2>&1 || { tail -20 $(TOP)/picture.log; exit 1; }
 
-PICTURE_DIR := build/backend
-pictures: $(PICTURE_DIR)/txc_tile.png $(PICTURE_DIR)/txc_top.png
+PICTURE_LOGS := build/backend
+pictures: doc/images/txc_tile_routed.png doc/images/txc_top_routed.png
 
-$(PICTURE_DIR)/txc_tile.png: $(TILE)/6_final.odb flow/picture.tcl
-	@mkdir -p $(@D)
+doc/images/txc_tile_routed.png: $(TILE)/6_final.odb flow/picture.tcl
+	@mkdir -p $(PICTURE_LOGS)
 	QT_QPA_PLATFORM=offscreen DEF=$(TILE)/6_final.def IMAGE=$@ WIDTH=900 openroad -exit flow/picture.tcl \
-		> $(PICTURE_DIR)/txc_tile_picture.log 2>&1 || { tail -20 $(PICTURE_DIR)/txc_tile_picture.log; exit 1; }
+		> $(PICTURE_LOGS)/txc_tile_picture.log 2>&1 || { tail -20 $(PICTURE_LOGS)/txc_tile_picture.log; exit 1; }
 
-$(PICTURE_DIR)/txc_top.png: $(TOP)/6_final.odb $(TILE_VIEWS)/txc_tile.lef flow/picture.tcl
-	@mkdir -p $(@D)
+doc/images/txc_top_routed.png: $(TOP)/6_final.odb $(TILE_VIEWS)/txc_tile.lef flow/picture.tcl
+	@mkdir -p $(PICTURE_LOGS)
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/6_final.def BLOCK_LEFS=$(TILE_VIEWS)/txc_tile.lef IMAGE=$@ WIDTH=900 \
-		openroad -exit flow/picture.tcl > $(PICTURE_DIR)/txc_top_picture.log 2>&1 \
-		|| { tail -20 $(PICTURE_DIR)/txc_top_picture.log; exit 1; }
+		openroad -exit flow/picture.tcl > $(PICTURE_LOGS)/txc_top_picture.log 2>&1 \
+		|| { tail -20 $(PICTURE_LOGS)/txc_top_picture.log; exit 1; }
 
 # The top's tree and everything after it time the tiles by their routed views.
 $(TOP)/5_cts.stamp: $(foreach corner,SS FF,$(TILE_VIEWS)/txc_tile_$(corner).lib) $(TILE_VIEWS)/txc_tile.lef
