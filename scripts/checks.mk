@@ -1,25 +1,37 @@
 # PROJECT CHECKS
 # Targets that the sign-off command does not measure. Each judges the placed databases unless TILE_DB and TOP_DB
 # name later ones (make check-vt-mix TILE_DB=build/flow/txc_tile/6_route.odb ...). The netlist written beside each
-# database serves the scan simulation, and TILE_SPEF and TOP_SPEF, where given, the insertion check.
+# database serves the scan simulation, and TILE_SPEF and TOP_SPEF, where given, the insertion check. The routed
+# levels: make checks TILE_DB=build/flow/txc_tile/6_final.odb TOP_DB=build/flow/txc_top/6_final.odb
+# TILE_SPEF=build/flow/txc_tile/6_final.spef TOP_SPEF=build/flow/txc_top/6_final.spef
+# TILE_LIB=build/flow/txc_tile/views/txc_tile_SS.lib
 CHECKS := build/checks
 TILE_DB ?= $(TILE)/4_place.odb
 TOP_DB ?= $(TOP)/4_place.odb
 TILE_NETLIST ?= $(basename $(TILE_DB)).v
 TOP_NETLIST ?= $(basename $(TOP_DB)).v
+# The tile's timing model for the top's checks: the placed tile's abstract, or the routed tile's view.
+TILE_LIB ?= $(TILE)/txc_tile_SS.lib
 TILE_CENSUS := $(CHECKS)/txc_tile_$(notdir $(basename $(TILE_DB)))_census.txt
 TOP_CENSUS := $(CHECKS)/txc_top_$(notdir $(basename $(TOP_DB)))_census.txt
 FOUR_STATE_SIMULATION := tools/simulate.sh
 
-.PHONY: checks checks-bad check-vt-mix check-hold-area check-shift-shares check-insertion check-reset-x \
+.PHONY: checks checks-routed checks-bad check-vt-mix check-hold-area check-shift-shares check-insertion check-reset-x \
 	check-scan-shift check-scan-shift-tile check-scan-shift-top check-vt-mix-bad check-hold-area-bad \
 	check-shift-shares-bad check-insertion-bad check-reset-x-bad check-scan-shift-bad check-flat-timing \
 	check-flat-timing-bad check-ir check-ir-bad
 
 checks: check-vt-mix check-hold-area check-shift-shares check-insertion check-reset-x check-scan-shift
 
+# The same checks on the routed levels, with flat timing and the IR drop of the whole sign-off runs; -k runs
+# every check, and the target fails if any of them fails.
+ROUTED_CHECKS := TILE_DB=$(TILE)/6_final.odb TOP_DB=$(TOP)/6_final.odb TILE_SPEF=$(TILE)/6_final.spef \
+	TOP_SPEF=$(TOP)/6_final.spef TILE_LIB=$(TILE)/views/txc_tile_SS.lib
+checks-routed:
+	$(MAKE) -k checks check-flat-timing check-ir $(ROUTED_CHECKS)
+
 checks-bad: check-vt-mix-bad check-hold-area-bad check-shift-shares-bad check-insertion-bad check-reset-x-bad \
-	check-scan-shift-bad
+	check-scan-shift-bad check-flat-timing-bad check-ir-bad
 
 # CELL CENSUS
 # One report a database: cells by master with the hold buffers apart, the tiles placed in it, and the scan chains.
@@ -68,7 +80,7 @@ INSERTION_TILE := LEVEL=txc_tile DATABASE=$(TILE_DB) SDC=constraints/txc_tile_fu
 	REPORT=$(CHECKS)/txc_tile_insertion.txt LAYOUT_HOOK=$(LAYOUT_HOOK) $(if $(TILE_SPEF),SPEF=$(TILE_SPEF))
 INSERTION_TOP := LEVEL=txc_top DATABASE=$(TOP_DB) SDC=constraints/txc_top_func.sdc \
 	REPORT=$(CHECKS)/txc_top_insertion.txt TILE_LATENCY=$(CHECKS)/txc_tile_insertion.txt \
-	BLOCK_LIBS=$(TILE)/txc_tile_SS.lib LAYOUT_HOOK=$(LAYOUT_HOOK) $(if $(TOP_SPEF),SPEF=$(TOP_SPEF))
+	BLOCK_LIBS=$(TILE_LIB) LAYOUT_HOOK=$(LAYOUT_HOOK) $(if $(TOP_SPEF),SPEF=$(TOP_SPEF))
 
 check-insertion: $(TILE_DB) $(TOP_DB)
 	@mkdir -p $(CHECKS)
