@@ -734,6 +734,17 @@ module txc_tb;
   bit core_reset_acted = 1'b0;
   bit ring_reset_acted = 1'b0;
 
+  // The design's own assertions likewise hold only from the release of the first resets on. A
+  // gate-level run starts the reset synchronizers at random too, and the top's clock gates can
+  // pass an edge at time 0, at which the crossbar's response check fired in the top's gate-level
+  // run before any reset.
+  initial begin : assertions_after_reset
+    $assertoff;
+    wait (core_reset_acted && ring_reset_acted);
+    wait (rst_n === 1'b1 && ring_rst_n === 1'b1);
+    $asserton;
+  end
+
   always @(posedge clk) begin : l2_check
     if (held_valid && !core_reset_window && rst_n === 1'b1) begin
       if (l2_wr_valid !== 1'b1)
