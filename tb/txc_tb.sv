@@ -745,19 +745,23 @@ module txc_tb;
     $asserton;
   end
 
+  // Scan shift and capture load the registers of a netlist with the chains' data, so its lines are
+  // not judged from the start of a scan run until the core reset that follows it has acted.
+  bit scrambled = 1'b0;
+
   always @(posedge clk) begin : l2_check
-    if (held_valid && !core_reset_window && rst_n === 1'b1) begin
+    if (held_valid && !scrambled && !core_reset_window && rst_n === 1'b1) begin
       if (l2_wr_valid !== 1'b1)
         fail($sformatf("l2_wr_valid fell before line 0x%08h was taken", held_address));
       else if (l2_wr_addr !== held_address || l2_wr_strb !== held_strobes
                || !same_bytes(held_data, l2_wr_data, held_strobes))
         fail($sformatf("line 0x%08h changed while l2_wr_ready was low", held_address));
     end
-    held_valid = core_reset_acted && l2_wr_valid === 1'b1 && l2_wr_ready !== 1'b1;
+    held_valid = core_reset_acted && !scrambled && l2_wr_valid === 1'b1 && l2_wr_ready !== 1'b1;
     held_address = l2_wr_addr;
     held_data = l2_wr_data;
     held_strobes = l2_wr_strb;
-    if (core_reset_acted && l2_wr_valid === 1'b1 && l2_wr_ready === 1'b1)
+    if (core_reset_acted && !scrambled && l2_wr_valid === 1'b1 && l2_wr_ready === 1'b1)
       check_line();
   end
 
@@ -784,8 +788,10 @@ module txc_tb;
       core_low_edges = 0;
     end
     core_reset_window = (rst_n === 1'b0 && core_low_edges >= 3) || (rst_n === 1'b1 && core_high_edges <= 3);
-    if (core_reset_window)
+    if (core_reset_window) begin
       core_reset_acted = 1'b1;
+      scrambled = 1'b0;
+    end
     if (core_reset_window) begin
       if (stream_in_ready !== 1'b0)
         fail("stream_in_ready not low while the core logic is in reset");
@@ -1226,6 +1232,7 @@ module txc_tb;
   // Shift and capture scramble the registers, so the case follows this with a core reset.
   task automatic scan_modes(input int shift_cycles, input int capture_cycles);
     @(negedge clk);
+    scrambled = 1'b1;
     test_mode = 1'b1;
     scan_en = 1'b1;
     repeat (shift_cycles) @(negedge clk);
