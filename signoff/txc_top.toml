@@ -61,6 +61,15 @@ load_ff = 4
 sources.VDD = [["M9", 22.2, 19.0], ["M9", 22.2, 25.0], ["M9", 22.2, 31.0], ["M9", 22.2, 119.0], ["M9", 22.2, 125.0], ["M9", 22.2, 131.0], ["M9", 22.2, 219.0], ["M9", 22.2, 225.0], ["M9", 22.2, 231.0], ["M9", 22.2, 319.0], ["M9", 22.2, 325.0], ["M9", 22.2, 331.0], ["M9", 22.2, 419.0], ["M9", 22.2, 425.0], ["M9", 22.2, 431.0], ["M9", 72.2, 69.0], ["M9", 72.2, 75.0], ["M9", 72.2, 81.0], ["M9", 72.2, 169.0], ["M9", 72.2, 175.0], ["M9", 72.2, 181.0], ["M9", 72.2, 269.0], ["M9", 72.2, 275.0], ["M9", 72.2, 281.0], ["M9", 72.2, 369.0], ["M9", 72.2, 375.0], ["M9", 72.2, 381.0], ["M9", 122.2, 19.0], ["M9", 122.2, 25.0], ["M9", 122.2, 31.0], ["M9", 122.2, 119.0], ["M9", 122.2, 125.0], ["M9", 122.2, 131.0], ["M9", 122.2, 219.0], ["M9", 122.2, 225.0], ["M9", 122.2, 231.0], ["M9", 122.2, 319.0], ["M9", 122.2, 325.0], ["M9", 122.2, 331.0], ["M9", 122.2, 419.0], ["M9", 122.2, 425.0], ["M9", 122.2, 431.0], ["M9", 172.2, 69.0], ["M9", 172.2, 75.0], ["M9", 172.2, 81.0], ["M9", 172.2, 169.0], ["M9", 172.2, 175.0], ["M9", 172.2, 181.0], ["M9", 172.2, 269.0], ["M9", 172.2, 275.0], ["M9", 172.2, 281.0], ["M9", 172.2, 369.0], ["M9", 172.2, 375.0], ["M9", 172.2, 381.0], ["M9", 222.2, 19.0], ["M9", 222.2, 25.0], ["M9", 222.2, 31.0], ["M9", 222.2, 119.0], ["M9", 222.2, 125.0], ["M9", 222.2, 131.0], ["M9", 222.2, 219.0], ["M9", 222.2, 225.0], ["M9", 222.2, 231.0], ["M9", 222.2, 319.0], ["M9", 222.2, 325.0], ["M9", 222.2, 331.0], ["M9", 222.2, 419.0], ["M9", 222.2, 425.0], ["M9", 222.2, 431.0], ["M9", 272.2, 69.0], ["M9", 272.2, 75.0], ["M9", 272.2, 81.0], ["M9", 272.2, 169.0], ["M9", 272.2, 175.0], ["M9", 272.2, 181.0], ["M9", 272.2, 269.0], ["M9", 272.2, 275.0], ["M9", 272.2, 281.0], ["M9", 272.2, 369.0], ["M9", 272.2, 375.0], ["M9", 272.2, 381.0], ["M9", 322.2, 19.0], ["M9", 322.2, 25.0], ["M9", 322.2, 31.0], ["M9", 322.2, 119.0], ["M9", 322.2, 125.0], ["M9", 322.2, 131.0], ["M9", 322.2, 219.0], ["M9", 322.2, 225.0], ["M9", 322.2, 231.0], ["M9", 322.2, 319.0], ["M9", 322.2, 325.0], ["M9", 322.2, 331.0], ["M9", 322.2, 419.0], ["M9", 322.2, 425.0], ["M9", 322.2, 431.0], ["M9", 372.2, 69.0], ["M9", 372.2, 75.0], ["M9", 372.2, 81.0], ["M9", 372.2, 169.0], ["M9", 372.2, 175.0], ["M9", 372.2, 181.0], ["M9", 372.2, 269.0], ["M9", 372.2, 275.0], ["M9", 372.2, 281.0], ["M9", 372.2, 369.0], ["M9", 372.2, 375.0], ["M9", 372.2, 381.0], ["M9", 422.2, 19.0], ["M9", 422.2, 25.0], ["M9", 422.2, 31.0], ["M9", 422.2, 119.0], ["M9", 422.2, 125.0], ["M9", 422.2, 131.0], ["M9", 422.2, 219.0], ["M9", 422.2, 225.0], ["M9", 422.2, 231.0], ["M9", 422.2, 319.0], ["M9", 422.2, 325.0], ["M9", 422.2, 331.0], ["M9", 422.2, 419.0], ["M9", 422.2, 425.0], ["M9", 422.2, 431.0], ["M9", 472.2, 69.0], ["M9", 472.2, 75.0], ["M9", 472.2, 81.0], ["M9", 472.2, 169.0], ["M9", 472.2, 175.0], ["M9", 472.2, 181.0], ["M9", 472.2, 269.0], ["M9", 472.2, 275.0], ["M9", 472.2, 281.0], ["M9", 472.2, 369.0], ["M9", 472.2, 375.0], ["M9", 472.2, 381.0], ["M9", 522.2, 19.0], ["M9", 522.2, 25.0], ["M9", 522.2, 31.0], ["M9", 522.2, 119.0], ["M9", 522.2, 125.0], ["M9", 522.2, 131.0], ["M9", 522.2, 219.0], ["M9", 522.2, 225.0], ["M9", 522.2, 231.0], ["M9", 522.2, 319.0], ["M9", 522.2, 325.0], ["M9", 522.2, 331.0], ["M9", 522.2, 419.0], ["M9", 522.2, 425.0], ["M9", 522.2, 431.0], ["M9", 572.2, 69.0], ["M9", 572.2, 75.0], ["M9", 572.2, 81.0], ["M9", 572.2, 169.0], ["M9", 572.2, 175.0], ["M9", 572.2, 181.0], ["M9", 572.2, 269.0], ["M9", 572.2, 275.0], ["M9", 572.2, 281.0], ["M9", 572.2, 369.0], ["M9", 572.2, 375.0], ["M9", 572.2, 381.0], ["M9", 622.2, 19.0], ["M9", 622.2, 25.0], ["M9", 622.2, 31.0], ["M9", 622.2, 119.0], ["M9", 622.2, 125.0], ["M9", 622.2, 131.0], ["M9", 622.2, 219.0], ["M9", 622.2, 225.0], ["M9", 622.2, 231.0], ["M9", 622.2, 319.0], ["M9", 622.2, 325.0], ["M9", 622.2, 331.0], ["M9", 622.2, 419.0], ["M9", 622.2, 425.0], ["M9", 622.2, 431.0], ["M9", 672.2, 69.0], ["M9", 672.2, 75.0], ["M9", 672.2, 81.0], ["M9", 672.2, 169.0], ["M9", 672.2, 175.0], ["M9", 672.2, 181.0], ["M9", 672.2, 269.0], ["M9", 672.2, 275.0], ["M9", 672.2, 281.0], ["M9", 672.2, 369.0], ["M9", 672.2, 375.0], ["M9", 672.2, 381.0], ["M9", 722.2, 19.0], ["M9", 722.2, 25.0], ["M9", 722.2, 31.0], ["M9", 722.2, 119.0], ["M9", 722.2, 125.0], ["M9", 722.2, 131.0], ["M9", 722.2, 219.0], ["M9", 722.2, 225.0], ["M9", 722.2, 231.0], ["M9", 722.2, 319.0], ["M9", 722.2, 325.0], ["M9", 722.2, 331.0], ["M9", 722.2, 419.0], ["M9", 722.2, 425.0], ["M9", 722.2, 431.0], ["M9", 772.2, 69.0], ["M9", 772.2, 75.0], ["M9", 772.2, 81.0], ["M9", 772.2, 169.0], ["M9", 772.2, 175.0], ["M9", 772.2, 181.0], ["M9", 772.2, 269.0], ["M9", 772.2, 275.0], ["M9", 772.2, 281.0], ["M9", 772.2, 369.0], ["M9", 772.2, 375.0], ["M9", 772.2, 381.0], ["M9", 822.2, 19.0], ["M9", 822.2, 25.0], ["M9", 822.2, 31.0], ["M9", 822.2, 119.0], ["M9", 822.2, 125.0], ["M9", 822.2, 131.0], ["M9", 822.2, 219.0], ["M9", 822.2, 225.0], ["M9", 822.2, 231.0], ["M9", 822.2, 319.0], ["M9", 822.2, 325.0], ["M9", 822.2, 331.0], ["M9", 822.2, 419.0], ["M9", 822.2, 425.0], ["M9", 822.2, 431.0], ["M9", 872.2, 69.0], ["M9", 872.2, 75.0], ["M9", 872.2, 81.0], ["M9", 872.2, 169.0], ["M9", 872.2, 175.0], ["M9", 872.2, 181.0], ["M9", 872.2, 269.0], ["M9", 872.2, 275.0], ["M9", 872.2, 281.0], ["M9", 872.2, 369.0], ["M9", 872.2, 375.0], ["M9", 872.2, 381.0]]
 sources.VSS = [["M9", 27.8, 69.0], ["M9", 27.8, 75.0], ["M9", 27.8, 81.0], ["M9", 27.8, 169.0], ["M9", 27.8, 175.0], ["M9", 27.8, 181.0], ["M9", 27.8, 269.0], ["M9", 27.8, 275.0], ["M9", 27.8, 281.0], ["M9", 27.8, 369.0], ["M9", 27.8, 375.0], ["M9", 27.8, 381.0], ["M9", 77.8, 19.0], ["M9", 77.8, 25.0], ["M9", 77.8, 31.0], ["M9", 77.8, 119.0], ["M9", 77.8, 125.0], ["M9", 77.8, 131.0], ["M9", 77.8, 219.0], ["M9", 77.8, 225.0], ["M9", 77.8, 231.0], ["M9", 77.8, 319.0], ["M9", 77.8, 325.0], ["M9", 77.8, 331.0], ["M9", 77.8, 419.0], ["M9", 77.8, 425.0], ["M9", 77.8, 431.0], ["M9", 127.8, 69.0], ["M9", 127.8, 75.0], ["M9", 127.8, 81.0], ["M9", 127.8, 169.0], ["M9", 127.8, 175.0], ["M9", 127.8, 181.0], ["M9", 127.8, 269.0], ["M9", 127.8, 275.0], ["M9", 127.8, 281.0], ["M9", 127.8, 369.0], ["M9", 127.8, 375.0], ["M9", 127.8, 381.0], ["M9", 177.8, 19.0], ["M9", 177.8, 25.0], ["M9", 177.8, 31.0], ["M9", 177.8, 119.0], ["M9", 177.8, 125.0], ["M9", 177.8, 131.0], ["M9", 177.8, 219.0], ["M9", 177.8, 225.0], ["M9", 177.8, 231.0], ["M9", 177.8, 319.0], ["M9", 177.8, 325.0], ["M9", 177.8, 331.0], ["M9", 177.8, 419.0], ["M9", 177.8, 425.0], ["M9", 177.8, 431.0], ["M9", 227.8, 69.0], ["M9", 227.8, 75.0], ["M9", 227.8, 81.0], ["M9", 227.8, 169.0], ["M9", 227.8, 175.0], ["M9", 227.8, 181.0], ["M9", 227.8, 269.0], ["M9", 227.8, 275.0], ["M9", 227.8, 281.0], ["M9", 227.8, 369.0], ["M9", 227.8, 375.0], ["M9", 227.8, 381.0], ["M9", 277.8, 19.0], ["M9", 277.8, 25.0], ["M9", 277.8, 31.0], ["M9", 277.8, 119.0], ["M9", 277.8, 125.0], ["M9", 277.8, 131.0], ["M9", 277.8, 219.0], ["M9", 277.8, 225.0], ["M9", 277.8, 231.0], ["M9", 277.8, 319.0], ["M9", 277.8, 325.0], ["M9", 277.8, 331.0], ["M9", 277.8, 419.0], ["M9", 277.8, 425.0], ["M9", 277.8, 431.0], ["M9", 327.8, 69.0], ["M9", 327.8, 75.0], ["M9", 327.8, 81.0], ["M9", 327.8, 169.0], ["M9", 327.8, 175.0], ["M9", 327.8, 181.0], ["M9", 327.8, 269.0], ["M9", 327.8, 275.0], ["M9", 327.8, 281.0], ["M9", 327.8, 369.0], ["M9", 327.8, 375.0], ["M9", 327.8, 381.0], ["M9", 377.8, 19.0], ["M9", 377.8, 25.0], ["M9", 377.8, 31.0], ["M9", 377.8, 119.0], ["M9", 377.8, 125.0], ["M9", 377.8, 131.0], ["M9", 377.8, 219.0], ["M9", 377.8, 225.0], ["M9", 377.8, 231.0], ["M9", 377.8, 319.0], ["M9", 377.8, 325.0], ["M9", 377.8, 331.0], ["M9", 377.8, 419.0], ["M9", 377.8, 425.0], ["M9", 377.8, 431.0], ["M9", 427.8, 69.0], ["M9", 427.8, 75.0], ["M9", 427.8, 81.0], ["M9", 427.8, 169.0], ["M9", 427.8, 175.0], ["M9", 427.8, 181.0], ["M9", 427.8, 269.0], ["M9", 427.8, 275.0], ["M9", 427.8, 281.0], ["M9", 427.8, 369.0], ["M9", 427.8, 375.0], ["M9", 427.8, 381.0], ["M9", 477.8, 19.0], ["M9", 477.8, 25.0], ["M9", 477.8, 31.0], ["M9", 477.8, 119.0], ["M9", 477.8, 125.0], ["M9", 477.8, 131.0], ["M9", 477.8, 219.0], ["M9", 477.8, 225.0], ["M9", 477.8, 231.0], ["M9", 477.8, 319.0], ["M9", 477.8, 325.0], ["M9", 477.8, 331.0], ["M9", 477.8, 419.0], ["M9", 477.8, 425.0], ["M9", 477.8, 431.0], ["M9", 527.8, 69.0], ["M9", 527.8, 75.0], ["M9", 527.8, 81.0], ["M9", 527.8, 169.0], ["M9", 527.8, 175.0], ["M9", 527.8, 181.0], ["M9", 527.8, 269.0], ["M9", 527.8, 275.0], ["M9", 527.8, 281.0], ["M9", 527.8, 369.0], ["M9", 527.8, 375.0], ["M9", 527.8, 381.0], ["M9", 577.8, 19.0], ["M9", 577.8, 25.0], ["M9", 577.8, 31.0], ["M9", 577.8, 119.0], ["M9", 577.8, 125.0], ["M9", 577.8, 131.0], ["M9", 577.8, 219.0], ["M9", 577.8, 225.0], ["M9", 577.8, 231.0], ["M9", 577.8, 319.0], ["M9", 577.8, 325.0], ["M9", 577.8, 331.0], ["M9", 577.8, 419.0], ["M9", 577.8, 425.0], ["M9", 577.8, 431.0], ["M9", 627.8, 69.0], ["M9", 627.8, 75.0], ["M9", 627.8, 81.0], ["M9", 627.8, 169.0], ["M9", 627.8, 175.0], ["M9", 627.8, 181.0], ["M9", 627.8, 269.0], ["M9", 627.8, 275.0], ["M9", 627.8, 281.0], ["M9", 627.8, 369.0], ["M9", 627.8, 375.0], ["M9", 627.8, 381.0], ["M9", 677.8, 19.0], ["M9", 677.8, 25.0], ["M9", 677.8, 31.0], ["M9", 677.8, 119.0], ["M9", 677.8, 125.0], ["M9", 677.8, 131.0], ["M9", 677.8, 219.0], ["M9", 677.8, 225.0], ["M9", 677.8, 231.0], ["M9", 677.8, 319.0], ["M9", 677.8, 325.0], ["M9", 677.8, 331.0], ["M9", 677.8, 419.0], ["M9", 677.8, 425.0], ["M9", 677.8, 431.0], ["M9", 727.8, 69.0], ["M9", 727.8, 75.0], ["M9", 727.8, 81.0], ["M9", 727.8, 169.0], ["M9", 727.8, 175.0], ["M9", 727.8, 181.0], ["M9", 727.8, 269.0], ["M9", 727.8, 275.0], ["M9", 727.8, 281.0], ["M9", 727.8, 369.0], ["M9", 727.8, 375.0], ["M9", 727.8, 381.0], ["M9", 777.8, 19.0], ["M9", 777.8, 25.0], ["M9", 777.8, 31.0], ["M9", 777.8, 119.0], ["M9", 777.8, 125.0], ["M9", 777.8, 131.0], ["M9", 777.8, 219.0], ["M9", 777.8, 225.0], ["M9", 777.8, 231.0], ["M9", 777.8, 319.0], ["M9", 777.8, 325.0], ["M9", 777.8, 331.0], ["M9", 777.8, 419.0], ["M9", 777.8, 425.0], ["M9", 777.8, 431.0], ["M9", 827.8, 69.0], ["M9", 827.8, 75.0], ["M9", 827.8, 81.0], ["M9", 827.8, 169.0], ["M9", 827.8, 175.0], ["M9", 827.8, 181.0], ["M9", 827.8, 269.0], ["M9", 827.8, 275.0], ["M9", 827.8, 281.0], ["M9", 827.8, 369.0], ["M9", 827.8, 375.0], ["M9", 827.8, 381.0], ["M9", 877.8, 19.0], ["M9", 877.8, 25.0], ["M9", 877.8, 31.0], ["M9", 877.8, 119.0], ["M9", 877.8, 125.0], ["M9", 877.8, 131.0], ["M9", 877.8, 219.0], ["M9", 877.8, 225.0], ["M9", 877.8, 231.0], ["M9", 877.8, 319.0], ["M9", 877.8, 325.0], ["M9", 877.8, 331.0], ["M9", 877.8, 419.0], ["M9", 877.8, 425.0], ["M9", 877.8, 431.0]]
 
+# UNREAD INPUTS
+# Bits 247:240 of a stream word are zero by definition (doc/interface.rst, the word header), and the stream input
+# does not store them. Each has its port buffer and no load behind it.
+[[allow]]
+what = "unread_input"
+names = ["stream_in_data[240]", "stream_in_data[241]", "stream_in_data[242]", "stream_in_data[243]",
+         "stream_in_data[244]", "stream_in_data[245]", "stream_in_data[246]", "stream_in_data[247]"]
+reason = "header bits 247:240 of every stream word are zero by definition and are not stored"
+
 # HARDENED TILE
 [[macro]]
 name = "txc_tile"
