@@ -1071,6 +1071,14 @@ Hold uncertainty is 10 ps.
 Status
 ======
 
-- RTL freeze: not declared yet.
-- All figures in this document are plan estimates. The trial synthesis will
-  replace the cell, flop and area figures, and the outline follows from them.
+- RTL freeze: declared at commit cf042e8, the last change to ``rtl/``. Both
+  levels have reached GDS from it, and its netlists are proved equal to it.
+  From the freeze on, an RTL change needs a reason from a report, a review
+  finding or a failing test, and its commit message gives that reason.
+- Changes that the first routed levels call for and that may need the RTL:
+  the fabric ports' registers at the top (``u_stream_input`` and the merger's
+  L2 output registers), which placement leaves about 320 um from their pins on
+  the west edge, and the tile's feed input, whose ``feed_valid`` enables about
+  280 registers. Layout and constraints are tried on them first.
+- Figures above the trial synthesis are plan estimates; the trial synthesis
+  and the runs in ``runs/`` replace the cell, flop and area figures.

@@ -268,6 +268,66 @@ the figure. Each record below the table gives the paths, the cause and the fix.
      - 0
      - 66
      - -
+   * - clock balance on global routes
+     - 9dbec33
+     - tile
+     - detailed route
+     - -69.6
+     - -14.0
+     - -5.8 (FF)
+     - 0
+     - 0
+     - -
+   * - clock balance on global routes
+     - 9dbec33
+     - top
+     - detailed route
+     - -169.3
+     - -93.0
+     - -9.3 (FF)
+     - 0
+     - 0
+     - -
+   * - port buffers, M2 and up
+     - 9ae83dc
+     - tile
+     - detailed route
+     - -76.4
+     - -14.8
+     - -3.3 (FF)
+     - 0
+     - 0
+     - 32,355 (design)
+   * - port buffers, M2 and up
+     - 9ae83dc
+     - top
+     - detailed route
+     - -500.7
+     - -328.7
+     - -18.5 (FF)
+     - 0
+     - 0
+     - 325,640 (with tiles)
+   * - stream input registers at the pins
+     - 9ae83dc, not committed
+     - top
+     - global route
+     - -907.3
+     - -1,678
+     - -9.5 (FF)
+     - 0
+     - -
+     - -
+   * - ring clock mux at the tree's root
+     - 96dfd4e
+     - top
+     - detailed route
+     - -358.2
+     - -213.5
+     - -22.6 (FF)
+     - 0
+     - 0
+     - 325,247 (with tiles)
 
 Records
 -------
@@ -280,3 +340,5 @@ Records
 - ``mutant_survivors.rst``: the tests that caught two more mutants and the five survivors that no port shows.
 - ``tile_back_end.rst``: the tile's first clock tree and route.
 - ``top_back_end.rst``: both levels to GDS, the top's clock balance and its router violations.
+- ``signoff_runs.rst``: the whole sign-off runs of the routed levels, and what each decided.
+- ``routed_checks.rst``: the project's own checks of the routed levels.

@@ -43,3 +43,21 @@ first call ended clean. Antenna checks found nothing, because the kit's technolo
 antenna rules.
 
 Not yet done: the tree's skew, hold repair to zero at FF, and the tile's routed views for the top.
+
+Second pass
+-----------
+
+The SRAM clock buffers were BUFx4f cells, weaker than the leaf buffers of the registers beside
+them, and on the routed tile of 2900e3c the macros came 50 to 75 ps after those registers and
+launched the worst setup paths. With each macro's buffer the same cell as its neighbours' leaf
+buffer (commit d96264f), the routed tile missed setup by 69.6 ps at SS (TNS -14.0 ns), the derated
+spread of its sinks fell from 74.7 to 57.6 ps, and the latest sinks are now registers of the
+lanes' endpoint predictor history. A tree built with a skew limit of 30 ps in place of none came out the
+same (12.8 ps at the builder, 237.5 to 250.3 ps): the spread after routing comes from the 5% OCV
+on about 250 ps, not from the tree.
+
+The whole sign-off run asked for a buffer on every port and for no router wires on M1 (commit
+9ae83dc). The routed tile then missed setup by 76.4 ps in the flow's report (TNS -14.8 ns) and
+hold at FF by 3.3 ps; sign-off's timing of the same layout reads -24.5 ps of setup and +2.5 ps of
+hold. 734 endpoints missed in the flow's report of the layout of d96264f: 246 on the feed inputs
+behind ``feed_valid`` (to -68 ps), and the rest in the lanes' decoder and table lookups (to -59 ps).

@@ -59,3 +59,37 @@ centre tiles, ``u_tile1`` and ``u_tile4``.
 
 Not done: the top's register balance, the M6 keep-out at the tile edges, hold repair at FF, the
 trunk's insertion, and every sign-off run of the routed levels.
+
+Second pass: clock balance on global routes
+-------------------------------------------
+
+A reading of the top's tree stage (``5_cts.odb`` of the CI run of 2900e3c) with both estimates
+showed where the 210 ps came from. The placement estimate put the tile clock pins at 598 to 600 ps
+late at SS, and the global routes at 453 to 498 ps; the top's gate went from 496 to 391 ps. The
+trunk's double-width wires are what the estimate does not know. The top's registers were then
+balanced against the estimate, and the routed tile pins came 100 to 145 ps earlier than that. With
+the routes, the top's registers came out only about 25 ps after the tiles' own registers, not 210.
+
+The worst routed path of that run was not a clock path either: a ring output of tile 2 reached the
+ring master 1,355 ps after the clock edge under a bound of one core period. The tile's model keeps
+the clk arcs of its ring clock mux, which only test mode uses, so in functional and MBIST mode
+those arcs are now bounded to a ring period, like the ring inputs' (commit 9dbec33).
+
+The tree stage now routes globally before it measures, pads and repairs (commit 9dbec33), and the
+top's grid keeps half a micron off the tiles (commit 67ffdd4). On that layout the top routed with
+no violation, the tile clock pins came at 424 to 431 ps at SS, the top's registers at 637 ps
+against a target of 636, and the top missed setup by 169.3 ps (TNS -93.0 ns) and hold at FF by
+9.3 ps. The derated tile pins still spread by about 50 ps after detailed routing (the centre
+column early), against 30 ps planned.
+
+Buffering every port (commit 9ae83dc), which the tile's sign-off run asked for, took the top's
+worst path from -169.3 to -500.7 ps (TNS -328.7 ns); hold at FF is -18.5 ps. The worst paths run
+from the ``stream_in_data`` pins on the west edge, at y = 227 to 266 um, to ``u_stream_input``,
+whose registers placement puts at x = 270 to 320 um, next to the dispatcher that they feed. The
+port path has 433 ps of the period, and the repairs string weak buffers over that distance.
+
+Moving the 1,084 registers of ``u_stream_input`` and of the merger's L2 outputs into a block at the
+spine's west end, in the tree stage, overflowed global routing (4,197 nets across the block's edge
+against 3,697 tracks). Moving the stream input's 560 alone routed, but at -907 ps on global routes,
+because the stream input's head register feeds the whole spine. Neither was kept: the stream input
+needs a register stage at its pins and another beside the dispatcher, which is an RTL change.
