@@ -745,8 +745,9 @@ module txc_tb;
     $asserton;
   end
 
-  // Scan shift and capture load the registers of a netlist with the chains' data, so its lines are
-  // not judged from the start of a scan run until the core reset that follows it has acted.
+  // Scan shift and capture load the registers of a netlist with the chains' data, so its lines and
+  // its tag space are not judged from the start of a scan run until the core reset that follows it
+  // has acted.
   bit scrambled = 1'b0;
 
   always @(posedge clk) begin : l2_check
@@ -814,7 +815,7 @@ module txc_tb;
         tag_open[t] = 1'b0;
         tag_closed_at[t] = cycle;
       end
-    else if (core_high_edges > SPACE_DELAY)
+    else if (core_high_edges > SPACE_DELAY && !scrambled)
       for (int t = 0; t < 32; t++)
         if (!tag_open[t] && cycle - tag_closed_at[t] > SPACE_DELAY && stream_in_space[t] !== 1'b1)
           fail($sformatf("stream_in_space[%0d] low %0d cycles after the tag closed", t,
