@@ -62,12 +62,13 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_dat
 
 # TILE RING PORTS
 # The tiles' timing model also carries the clk arcs that each tile's ring clock mux gives in test mode. With
-# test_mode at 0 the mux selects ring_clk, so paths that end at clk through the tiles' ring inputs, and paths that
-# start at clk through their ring outputs, carry no data here: both are bounded to one ring period. The crossing
-# bound below would give the second kind one core period, which a ring output of tile 2 missed by 549 ps on the
-# first routed top (runs/top_back_end.rst).
+# test_mode at 0 the mux selects ring_clk, so paths that end at clk through the tiles' ring inputs carry no data
+# here and are bounded to one ring period. Paths through the tiles' ring outputs that end at ring_clk are bounded
+# to one ring period as well: the ring data that they carry has that period, and the layout tool, which reads the
+# model's clk arcs in every mode, would otherwise give the clk arcs among them one core period under the crossing
+# bound below, which a ring output of tile 2 missed by 549 ps on the first routed top (runs/top_back_end.rst).
 set_max_delay 10000 -ignore_clock_latency -through [get_pins {u_tile*/ring_in_valid u_tile*/ring_in_data*}] -to [get_clocks clk]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_pins {u_tile*/ring_out_valid u_tile*/ring_out_data*}] \
+set_max_delay 10000 -ignore_clock_latency -through [get_pins {u_tile*/ring_out_valid u_tile*/ring_out_data*}] \
   -to [get_clocks ring_clk]
 
 # RESETS
