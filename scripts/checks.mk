@@ -120,17 +120,31 @@ check-flat-timing-bad: $(FLAT_TOP).v $(FLAT_TILE).v
 	$(call expect_failure,$(CHECKS)/bad/flat_timing.log,^FAIL  func SS setup,\
 		$(call flat_timing,func,SS,tests/cases/flat_timing/setup_uncertainty.sdc,$(CHECKS)/bad/flat_timing.txt))
 
-# IR DROP AT 1.25 TIMES THE WORKLOAD'S POWER
-# From the solver's reports of the whole sign-off runs of both levels; see scripts/check_ir.py.
+# IR DROP AT 1.25 TIMES THE WORKLOAD'S POWER AND THE POWER OF SCAN SHIFT
+# From the solver's reports of the whole sign-off runs of both levels, and the shift power of each routed level
+# (scripts/shift_power.tcl, 0.1 mW a macro); see scripts/check_ir.py.
 TILE_SIGNOFF ?= build/signoff/txc_tile
 TOP_SIGNOFF ?= build/signoff/txc_top
 
-check-ir:
-	python3 scripts/check_ir.py --tile $(TILE_SIGNOFF) --top $(TOP_SIGNOFF)
+SHIFT_POWER := $(CHECKS)/shift_power
+
+$(SHIFT_POWER)/txc_tile.txt: $(TILE_DB) scripts/shift_power.tcl
+	@mkdir -p $(@D)
+	LEVEL=txc_tile DATABASE=$(TILE_DB) SPEF=$(TILE_SPEF) SDC=constraints/txc_tile_shift.sdc REPORT=$@ \
+		$(LAYOUT) scripts/shift_power.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(SHIFT_POWER)/txc_top.txt: $(TOP_DB) scripts/shift_power.tcl
+	@mkdir -p $(@D)
+	LEVEL=txc_top DATABASE=$(TOP_DB) SPEF=$(TOP_SPEF) SDC=constraints/txc_top_shift.sdc BLOCK_LIBS=$(TILE_LIB) \
+		REPORT=$@ $(LAYOUT) scripts/shift_power.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+check-ir: $(SHIFT_POWER)/txc_tile.txt $(SHIFT_POWER)/txc_top.txt
+	python3 scripts/check_ir.py --tile $(TILE_SIGNOFF) --top $(TOP_SIGNOFF) --shift $^
 
 check-ir-bad:
 	$(call expect_failure,$(CHECKS)/bad/ir.log,^FAIL  VDD,\
-		python3 scripts/check_ir.py --tile tests/cases/ir/tile --top tests/cases/ir/top)
+		python3 scripts/check_ir.py --tile tests/cases/ir/tile --top tests/cases/ir/top \
+		--shift tests/cases/ir/shift_tile.txt tests/cases/ir/shift_top.txt)
 
 # RESET
 # Four-state simulation of the top's RTL with the kit's models of the cells that the RTL instantiates.
