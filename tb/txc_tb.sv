@@ -837,6 +837,7 @@ module txc_tb;
   // RING DRIVER AND MONITOR
   longint ring_release_cycle = 0;         // first ring edge that saw ring_rst_n high
   bit ring_capture = 1'b0;                // the ring runs on clk in capture mode
+  bit ring_scrambled = 1'b0;              // from a scan run until the ring reset after it
   logic [7:0] ring_received [$];
   longint ring_received_cycle [$];
   int ring_expected = 0;
@@ -854,14 +855,16 @@ module txc_tb;
       ring_low_edges = 0;
     end
     ring_reset_window = (ring_rst_n === 1'b0 && ring_low_edges >= 3) || (ring_rst_n === 1'b1 && ring_high_edges <= 3);
-    if (ring_reset_window)
+    if (ring_reset_window) begin
       ring_reset_acted = 1'b1;
+      ring_scrambled = 1'b0;
+    end
     if (ring_reset_window && ring_out_valid !== 1'b0)
       fail("ring_out_valid not low while the ring logic is in reset");
     if (ring_rst_n === 1'b1 && ring_high_edges > 4 && $isunknown(ring_out_valid))
       fail("unknown ring_out_valid after reset");
 
-    if (ring_out_valid === 1'b1 && !ring_reset_window && ring_reset_acted && !ring_capture) begin
+    if (ring_out_valid === 1'b1 && !ring_reset_window && ring_reset_acted && !ring_capture && !ring_scrambled) begin
       if (ring_expected == 0)
         fail($sformatf("unexpected ring byte %02h", ring_out_data));
       else begin
@@ -1234,6 +1237,7 @@ module txc_tb;
   task automatic scan_modes(input int shift_cycles, input int capture_cycles);
     @(negedge clk);
     scrambled = 1'b1;
+    ring_scrambled = 1'b1;
     test_mode = 1'b1;
     scan_en = 1'b1;
     repeat (shift_cycles) @(negedge clk);

@@ -647,8 +647,10 @@ def reset_core(case):
     # after the reset carries a word.
     case.watchdog(150000)
 
-    # SHIFT AND CAPTURE, THEN A RESET BEFORE ANY TRAFFIC
+    # SHIFT AND CAPTURE, THEN BOTH RESETS BEFORE ANY TRAFFIC
+    # In a netlist the chains load every register, the ring stops' too, so the ring is reset as well.
     case.command(SCAN, 64, 8)
+    case.command(RING_RESET, 2, 5)
     case.command(CORE_RESET, 4, 24)
 
     delays = (45, 700, 1650)
