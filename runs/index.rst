@@ -328,6 +328,26 @@ the figure. Each record below the table gives the paths, the cause and the fix.
      - 0
      - 0
      - 325,247 (with tiles)
+   * - ring outputs bounded to ring_clk (CI run)
+     - 1b37434
+     - top
+     - detailed route
+     - -434.5
+     - -249.1
+     - -35.0 (FF)
+     - 0
+     - 0
+     - 325,354 (with tiles)
+   * - ring outputs bounded to ring_clk (CI run)
+     - 1b37434
+     - top
+     - placement
+     - +3.9
+     - 0
+     - 22.4
+     - -
+     - -
+     - -
 
 Records
 -------

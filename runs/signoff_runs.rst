@@ -71,3 +71,14 @@ Hold passes at +2.5 ps, and the tile draws 73.4 mW in the workload. The port buf
 wires from M2 up cleared electrical and drc; the fault path in the SRAM models cleared the two
 memory-test runs. Both IR hot spots of the two runs lie at x = 74.2 um, beside the west SRAM
 column, whose halo keeps the core straps off the cells next to it.
+
+Gate-level runs on the final bench
+----------------------------------
+
+The scan run at the start of ``reset_core`` loads every register of a netlist with the chains'
+data, the ring stops' too, while the RTL and the synthesized netlist have no chains. The bench now
+leaves the lines and the tag space unjudged from a scan run until the core reset after it, and the
+ring bytes until the ring reset after it, and the case resets the ring as well (commits 5a13a6d,
+6e5da83 and a76aea0); the design's own assertions wait for the first resets (commit 113a194).
+``signoff run signoff/txc_tile.toml --only gatesim`` on the tile of 9ae83dc then passed all 24
+runs, the synthesized and the routed netlist at three seeds and with every register at one.

@@ -93,3 +93,13 @@ spine's west end, in the tree stage, overflowed global routing (4,197 nets acros
 against 3,697 tracks). Moving the stream input's 560 alone routed, but at -907 ps on global routes,
 because the stream input's head register feeds the whole spine. Neither was kept: the stream input
 needs a register stage at its pins and another beside the dispatcher, which is an RTL change.
+
+The ring clock mux on the root of the top's gated tree (commit 96dfd4e) brought the ring master's
+registers in line with the top's other registers in test mode: FF hold in capture mode went from
+-144.6 to -37.0 ps and in shift mode from -144.6 to -76.8 ps, and the functional route missed setup
+by 358.2 ps and hold by 22.6 ps. The early sign-off run of the placed top then found that the bound
+from clk through the tiles' ring outputs matched no path, because sign-off holds test_mode at 0
+through the tile's model; the bound now covers all paths through those outputs that end at ring_clk
+(commit 1b37434). That changed the top's synthesis input, and the top came out of the CI run of
+1b37434 with -434.5 ps of setup at SS (TNS -249.1 ns), -35.0 ps of hold at FF (TNS -6.17 ns), no
+router violation, and its tile clock pins at 436.5 to 445.6 ps at SS in the tree stage.
