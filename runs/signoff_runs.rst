@@ -82,3 +82,17 @@ ring bytes until the ring reset after it, and the case resets the ring as well (
 6e5da83 and a76aea0); the design's own assertions wait for the first resets (commit 113a194).
 ``signoff run signoff/txc_tile.toml --only gatesim`` on the tile of 9ae83dc then passed all 24
 runs, the synthesized and the routed netlist at three seeds and with every register at one.
+
+Top, layout of commit 1b37434
+-----------------------------
+
+``make signoff-top`` on the top that the CI run of 1b37434 took to GDS, with the tile's routed views
+and the tile run above. Two earlier starts, beside a CI run, ran out of the machine's memory (the
+run holds about 27 GB at its peak); the first of them found the eight unread header bits of
+``stream_in_data``, now listed under ``[[allow]]`` (commit d9ca851), and all 24 gate-level runs
+failing at time 0 on a crossbar assertion, before any reset (commit 113a194).
+
+In gate-level ``reset_core`` on the routed top, with seed 2, the tile's input FIFO assertion
+``stage_overrun`` (``txc_input_fifo.sv:185``) fired after the case's scan run, while the top's
+registers still held the chains' data; the bench holds its own checks off in that window, not yet
+the design's assertions.
