@@ -96,3 +96,9 @@ In gate-level ``reset_core`` on the routed top, with seed 2, the tile's input FI
 ``stage_overrun`` (``txc_input_fifo.sv:185``) fired after the case's scan run, while the top's
 registers still held the chains' data; the bench holds its own checks off in that window, not yet
 the design's assertions.
+
+Later checks of the same run: power passed (3,633 s), and crossings failed (4,142 s) on 319
+unlisted crossings in functional and MBIST mode and 18 in capture mode, mostly the ring between the
+ring master and the tiles, whose ring pins the tile's model puts on both clocks, and on the resets,
+which reach the tiles' pins and not a flip-flop of the top. The top's ``[[crossing]]`` entries do
+not yet name the tiles' pins as the endpoints of a hardened block.
