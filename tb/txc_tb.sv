@@ -1238,6 +1238,10 @@ module txc_tb;
     @(negedge clk);
     scrambled = 1'b1;
     ring_scrambled = 1'b1;
+    $assertoff;
+    fork
+      assertions_after_scan();
+    join_none
     test_mode = 1'b1;
     scan_en = 1'b1;
     repeat (shift_cycles) @(negedge clk);
@@ -1246,6 +1250,15 @@ module txc_tb;
     test_mode = 1'b0;
     repeat (4) @(negedge clk);
     last_progress = cycle;
+  endtask
+
+  // The design's assertions, too, hold off from the start of a scan run until both resets that
+  // follow it have acted and been released: until then a netlist's registers hold the chains'
+  // data, on which a tile's input FIFO can see a feed word arrive into a full stage.
+  task automatic assertions_after_scan();
+    wait (!scrambled && !ring_scrambled);
+    wait (rst_n === 1'b1 && ring_rst_n === 1'b1);
+    $asserton;
   endtask
 
   // FIGURES
