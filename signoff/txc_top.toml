@@ -103,6 +103,33 @@ stage = "layout"
 reason = "the layout flow swaps every flop for its scan twin and stitches the chains; the RTL ties the top's scan_out low"
 
 # CROSSINGS
+# The tiles' pins are endpoints of their own: each tile's crossings are proved by the tile's run, and its timing
+# model, which keeps the test modes' paths, has no flip-flop behind a pin. These entries come first, so that the
+# entries below judge the top's own registers.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_tile*.rst_n", "u_tile*.ring_rst_n"]
+reason = "each tile takes both resets at its pins into its own two-flop reset synchronizers, which the tile's run proves"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_master.u_ring_stop.ring_out_valid", "u_ring_master.u_ring_stop.ring_out_data",
+        "u_tile*.ring_out_valid", "u_tile*.ring_out_data"]
+reason = "one ring domain: in func and mbist the ring master and the tiles' ring stops launch and capture the ring on ring_clk, in capture all of them on clk through their ring clock muxes; the tiles' model relates the ring pins to both clocks because it keeps the mux's two inputs"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+reason = "outside shift mode scan_in is held by the tester, and the tiles' scan flops, whose scan enable is low, do not read it"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_master.u_ring_stop.shadow_q"]
+to = ["scan_out"]
+reason = "the last flop of a scan chain drives scan_out, which carries data only in shift mode, when the ring stop runs on clk"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
