@@ -348,6 +348,46 @@ the figure. Each record below the table gives the paths, the cause and the fix.
      - -
      - -
      - -
+   * - port slices, placed freely (branch, not kept)
+     - f19284f and slices
+     - top
+     - global route
+     - -368.3
+     - -1,076
+     - -31.9 (SS)
+     - -
+     - -
+     - -
+   * - port slices held at their pins in global placement (not kept)
+     - f19284f and slices
+     - top
+     - global route
+     - -667.2
+     - -6,296
+     - -33.7 (SS)
+     - -
+     - -
+     - -
+   * - port slices moved to their pins after global placement (not kept)
+     - f19284f and slices
+     - top
+     - clock tree, stopped by global routing overflow
+     - -124.4 (placed)
+     - -2.8 (placed)
+     - 15.3 (placed)
+     - 204% at most
+     - -
+     - -
+   * - feed input without its enable (branch, not kept)
+     - f19284f and feed change
+     - tile
+     - detailed route
+     - -68.7 (sign-off -17.4)
+     - -9.2
+     - -0.3 (FF)
+     - 0
+     - 0
+     - -
 
 Records
 -------
@@ -358,7 +398,7 @@ Records
 - ``lane_timing.rst``: the lane's Huffman loop and the merger's tile ports at placement.
 - ``spine_timing.rst``: the paths between the spine and the far tiles, and the shift-mode gate enables.
 - ``mutant_survivors.rst``: the tests that caught two more mutants and the five survivors that no port shows.
-- ``tile_back_end.rst``: the tile's first clock tree and route.
-- ``top_back_end.rst``: both levels to GDS, the top's clock balance and its router violations.
+- ``tile_back_end.rst``: the tile's first clock tree and route, and the feed input that was tried without its enable.
+- ``top_back_end.rst``: both levels to GDS, the top's clock balance, its router violations, and the port slices that were tried and not kept.
 - ``signoff_runs.rst``: the whole sign-off runs of the routed levels, and what each decided.
 - ``routed_checks.rst``: the project's own checks of the routed levels.

@@ -61,3 +61,19 @@ The whole sign-off run asked for a buffer on every port and for no router wires 
 hold at FF by 3.3 ps; sign-off's timing of the same layout reads -24.5 ps of setup and +2.5 ps of
 hold. 734 endpoints missed in the flow's report of the layout of d96264f: 246 on the feed inputs
 behind ``feed_valid`` (to -68 ps), and the rest in the lanes' decoder and table lookups (to -59 ps).
+
+Feed input without its enable (not kept)
+----------------------------------------
+
+All 149 endpoints that missed in the tile's sign-off timing (-24.5 ps) were the feed decoder's input
+registers, with ``feed_valid`` as their enable. On a branch the register took the operation's fields
+in every cycle, since each use of them in the tile is qualified by the registered valid. The bench
+passed as before. CI's flow took both levels to GDS in 20 minutes at 8 threads: the tile placed at
+-55.2 ps (a lane's table lookup, whose adder chain came out slower in the new netlist), routed at
+-68.7 ps in the flow's report (TNS -9.2 ns) with -0.3 ps of hold at FF, and the top routed at
+-393.3 ps (TNS -915 ns) and -24.7 ps of hold. Sign-off's timing of that tile
+(``--only slack``) read -17.4 ps from ``feed_data[179]`` to ``u_feed_decoder.data_q[179]``, 26
+endpoints, and in shift and capture mode -2.0 ps of hold on 9 endpoints of the ring stop's shadow
+registers. The enable was a part of the miss; the rest is the way from the feed pins to registers
+that placement puts beside the lanes they feed. The change was not kept: it left setup failing,
+added hold misses, and the register beside the pins is the fix that it points to.

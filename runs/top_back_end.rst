@@ -103,3 +103,38 @@ through the tile's model; the bound now covers all paths through those outputs t
 (commit 1b37434). That changed the top's synthesis input, and the top came out of the CI run of
 1b37434 with -434.5 ps of setup at SS (TNS -249.1 ns), -35.0 ps of hold at FF (TNS -6.17 ns), no
 router violation, and its tile clock pins at 436.5 to 445.6 ps at SS in the tree stage.
+
+Third pass: port slices at the fabric pins (not kept)
+-----------------------------------------------------
+
+The layout tool's list of failing paths on the routed top of 1b37434 (``report_failing_paths``, SS,
+on the top's SPEF) splits each worst path into clock skew, logic, buffers and wire, and compares
+its wire with the best that repeated wire could do. The stream input's path ran 335 um from its pin
+in 594 ps of buffers and 122 ps of wire, 2,138 ps a millimetre against a best of 336; the merger's
+output registers behind ``l2_wr_ready`` (508 endpoints, -278.9 ps) and the dispatcher's column
+relays (-152.5 ps, 2,977 ps a millimetre) were built alike, and the stream input's registers were
+clocked 88 ps before the mean arrival that the port budgets count from. Inside the spine the table
+builder's length store missed by 200.1 ps behind 336 ps of logic and a fanout tree of 360 ps.
+
+An RTL change was tried on a branch of its own, with the tile's routed views of 9ae83dc: a two-word
+register slice at each fabric port (a FIFO whose entries only its own pointers enable, with a
+registered ready), a synchronizer of the ports' own for their resets, and ``stream_in_space`` given
+at seven free FIFO words to cover the slice's two. The bench passed all 16 items with the slices
+(6,884 blocks per kcycle, all-delta 7,172). The layouts did not:
+
+- Placed as placement chose, the stream slice's registers stood 258 um from their pins (median),
+  beside the stream input that they feed, and the top missed by 368.3 ps on global routes, from
+  ``stream_in_data`` to the slice.
+- Put beside their pins before global placement and held there, the slices drew the stream input,
+  the dispatcher and the table builder 150 to 300 um west, away from the spine's centre; the top
+  missed by 575.5 ps after its tree and 667.2 ps on global routes, the tree's registers at 734 ps
+  against 661 before.
+- Moved beside their pins after global placement, with the cells on their way to the pins, and
+  locked there, the placed top missed by 124.4 ps (the early reset's fanout into the dispatcher),
+  and the tree stage's global routing overflowed at the west end of the die, where 3,455 nets
+  cross into 3,810 tracks, up to 204% near (70.7, 266.8) um.
+
+None of the three was kept. The 1,610 slice registers and their gates need room beside 900 pins on
+80 um of edge that the merger's assemblers already crowd; what it takes is a wider west end or pins
+spread over more of the edge, which changes the floorplan's targets, and a repair that spends on
+paths missed by a tenth of the period or more, which the layout tool gives the least effort to.
