@@ -1079,6 +1079,11 @@ Status
   the fabric ports' registers at the top (``u_stream_input`` and the merger's
   L2 output registers), which placement leaves about 320 um from their pins on
   the west edge, and the tile's feed input, whose ``feed_valid`` enables about
-  280 registers. Layout and constraints are tried on them first.
+  280 registers. Layout and constraints are tried on them first. Two RTL
+  changes were tried on branches and not kept: a register slice at each
+  fabric port, which needs more room at the die's west end than the merger's
+  assemblers leave (``runs/top_back_end.rst``), and the feed input without its
+  enable, which left the tile's setup failing at -17.4 ps
+  (``runs/tile_back_end.rst``).
 - Figures above the trial synthesis are plan estimates; the trial synthesis
   and the runs in ``runs/`` replace the cell, flop and area figures.

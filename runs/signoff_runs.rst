@@ -90,15 +90,89 @@ Top, layout of commit 1b37434
 and the tile run above. Two earlier starts, beside a CI run, ran out of the machine's memory (the
 run holds about 27 GB at its peak); the first of them found the eight unread header bits of
 ``stream_in_data``, now listed under ``[[allow]]`` (commit d9ca851), and all 24 gate-level runs
-failing at time 0 on a crossbar assertion, before any reset (commit 113a194).
+failing at time 0 on a crossbar assertion, before any reset (commit 113a194). A third start, on the
+bench of 113a194, failed gatesim (``reset_core`` at seed 2: the tile's input FIFO assertion
+``stage_overrun`` fired after the case's scan run, while the top's registers still held the chains'
+data) and crossings (319 crossings in functional and MBIST mode and 18 in capture mode without an
+entry: the ring between the ring master and the tiles, whose ring pins the tile's model relates to
+both clocks, ``scan_in`` into the tiles' chains, and the resets, which end at the tiles' pins and
+not at a flip-flop of the top).
 
-In gate-level ``reset_core`` on the routed top, with seed 2, the tile's input FIFO assertion
-``stage_overrun`` (``txc_input_fifo.sv:185``) fired after the case's scan run, while the top's
-registers still held the chains' data; the bench holds its own checks off in that window, not yet
-the design's assertions.
+The bench now holds the design's assertions off from a scan run until both resets after it (commit
+0e0ba5e), and the top's ``[[crossing]]`` entries name the tiles' pins: the resets into the tiles'
+own synchronizers, the ring as one ring domain, ``scan_in`` into chains whose scan enable is low,
+and the last scan flop to ``scan_out`` (commit f19284f). ``--only gatesim`` then passed 25 of 25
+items and ``--only crossings`` 18 of 18.
 
-Later checks of the same run: power passed (3,633 s), and crossings failed (4,142 s) on 319
-unlisted crossings in functional and MBIST mode and 18 in capture mode, mostly the ring between the
-ring master and the tiles, whose ring pins the tile's model puts on both clocks, and on the resets,
-which reach the tiles' pins and not a flip-flop of the top. The top's ``[[crossing]]`` entries do
-not yet name the tiles' pins as the endpoints of a hardened block.
+The fourth start, at commit f19284f, ran 142 minutes at ``-j 8`` and was then killed by the
+machine's memory, when a sign-off run of the tile's timing started beside it. By then::
+
+    PASS  lock, size, structure, design, equiv, bench (16 of 16), coverage, gatesim (24 of 24), rtl,
+          placement, lvs, grid, power, crossings (14 of 14), macros
+    OPEN  mutants      1 of 2 items passed
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    FAIL  drc          3 of 4 items passed
+          fail rule/M4.S.2: 32 of 'Min. horizontal spacing between M4 : 40nm' at (124.91, 64.49)
+          in txc_top, (124.91, 66.79) in txc_top, (124.87, 66.79) in txc_top and 29 more
+          note: the deck ran on 838 of the die's 4186 windows
+    FAIL  ir           0 of 2 items passed
+          fail drop/VDD: 10.932 % (at most 1.8), 68.9 mV at u_tile4 (453.357, 355.243)
+          fail drop/VSS: 10.703 % (at most 1.8), 67.4 mV at u_tile1 (453.357, 97.993)
+
+and the routing check had found router markers in its window 17 (metal spacing and end-of-line
+rules on M3 and M5, among them on ``scan_in[244]`` at (590.83, 7.85) um) without reaching its
+verdict.
+
+What it decided:
+
+- The 32 M4 spacing markers lie in every tile at the same place, x = 115.0 um in the tile, on the
+  west edge of the endpoint bank ``u_ep_bank1``'s macro, where the router's wires meet its M4
+  pins. The tile's own run drew other windows of its die and did not see them.
+- The top's drop is 10.9% where the top may drop 1.8%. The worst nodes are the six tiles, each
+  drawing its 73.4 mW at one point of the top's grid, but the top's own cells drop up to 8.2% too,
+  in the rows between the north tiles and the die's edge; the average is 2.0%. The M8 and M9 mesh
+  and the M7 straps over the tiles need a new plan, with the tiles' supply pins as the points where
+  their current enters.
+- The top's power passes (487 mW in the workload: 46.7 mW of its own cells and 73.4 mW for each
+  tile, from the tile's run), and so do its crossings and its gate-level runs.
+
+The checks that the fourth start had not reached ran afterwards on the same layout and commit, each
+group alone: ``--only parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions`` at
+``-j 8``, ``--only routing,levels,goals,faults`` at ``-j 4`` (27 minutes), and ``--only
+bench,goals``, since goals reads the bench's figures::
+
+    PASS  parasitics, corners, routing (6 of 6), goals, bench (16 of 16)
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  levels       fail txc_tile: build/signoff/txc_tile/report.json says FAIL
+    FAIL  electrical   21 of 25 items passed
+          fail slew/func/SS: 101 pins over; worst u_output_merger.line_buffer[1][0][244]$_DFFE_PP_/SE
+          0.3478 ns (at most 0.32); the same in shift, capture and mbist
+    FAIL  slack        62 of 72 items passed
+          fail setup/func/SS: -0.15128 ns, stream_in_data[208] to u_stream_input.head_word[208]$_DFFE_PP_/D;
+          437 of 47330 endpoints miss, by 15.26 ns in all (and mbist)
+          fail min_period/func/SS: -0.17182 ns, u_tile0/clk; 6 of 6 endpoints miss (and mbist)
+          fail hold/func/FF: -0.015907 ns, u_dispatcher.feed_data[721]$_DFFE_PP_/QN to
+          u_tile2/feed_data[209]; 12 of 47099 endpoints miss (and mbist)
+          fail hold/shift/FF: -0.018304 ns, u_ring_master.u_ring_stop.u_ring_sync.sync_stage1[1]$_DFF_P_/QN
+          to u_ring_master.u_ring_stop.u_core_sync.sync_stage2[1]$_DFF_P_/SI; 107 of 47337 endpoints
+          (capture: 118; shift and capture at TT: -0.0043 ns, 10 endpoints)
+
+clocks, sdc, constrained and exceptions had no verdict yet when this record was written: the first
+group's audit of the functional constraints alone had run 36 minutes, with shift, capture and MBIST
+after it. The early run of the placed top, in CI, passes constrained, exceptions and sdc.
+
+What these decided:
+
+- Sign-off reads the top's setup at -151.3 ps, where the flow's own report read -434.5 ps: the flow
+  grows the port delays with the period that the missed clock would need, sign-off does not. The
+  437 endpoints are the stream input's registers behind ``stream_in_data`` (``runs/top_back_end.rst``).
+- The tile's SS view gives the tile's clock pin a minimum period of 1,004.8 ps, which the top's run
+  reads as a miss of 171.8 ps at each tile; the tile's own run reads its worst register path at
+  -24.5 ps, so the view's figure needs a look at how the layout tool derives it.
+- The router's own check of the top, run afresh with the technology LEF's rules, passes: the
+  markers in the window reports of the fourth start are not in its verdict, which leaves out the
+  checker's false markers at the edges of its windows.
+- The top's verdict stands at SIGNOFF FAIL, by class: timing (slack, electrical), power (ir),
+  layout (drc), and the tile's own failure (levels); mutants stay open; clocks, sdc, constrained
+  and exceptions are still to be judged on the routed top. record was not run: the top has no row
+  in ``runs/signoff.csv``, which the killed run would have written.
