@@ -176,3 +176,33 @@ What these decided:
   layout (drc), and the tile's own failure (levels); mutants stay open; clocks, sdc, constrained
   and exceptions are still to be judged on the routed top. record was not run: the top has no row
   in ``runs/signoff.csv``, which the killed run would have written.
+
+Top, layout of commit ce9bf82 (the same layout as 1b37434)
+-----------------------------------------------------------
+
+A fifth start of ``make signoff-top`` at ``-j 8``, on the layout that a clean-checkout CI run of
+ce9bf82 (73 minutes from an empty build, passing) took to GDS, without the tile's whole run beside
+or before it. It ran four hours and was stopped with the session, with clocks, sdc, constrained,
+exceptions, routing, levels, goals and record still to run. Its verdicts up to then, in seconds from
+the start::
+
+    PASS  lock, size, structure, design, bench, equiv, coverage, rtl, crossings (3779 s), lvs (5738 s),
+          placement, grid, macros (10809 s), parasitics, corners (12281 s)
+    OPEN  mutants      1 of 2 items passed (listed)
+    OPEN  drc          3 of 4 items passed, 9024 s (M4.S.2, listed)
+    OPEN  electrical   21 of 25 items passed (the scan enable slew, listed)
+    OPEN  slack        62 of 72 items passed (every miss listed)
+
+The same items fail as in the runs at f19284f, and each stands in ``signoff/pending``.
+
+The tile view's minimum period
+------------------------------
+
+The 1,004.8 ps minimum period of the tile's clock pin (1,005.1 ps on ``ring_clk``) comes from the
+layout tool's model writer, which derives it with the tool's aim at sign-off timing left on. In a
+probe session on the same routed tile, the model written with that aim off had the same arcs, and
+minimum periods of 761.2 ps (``clk``) and 761.0 ps (``ring_clk``); turning off parts of the aim gave
+968.7 ps and 912.9 ps. Declaring the two clocks asynchronous, or false paths between them, left the
+figure at 1,004.8 ps, so the crossings between the two clocks are not its source. A branch writes the
+views with the aim off (``model-period``); its tile came out the same as main's, its top's DEF did
+not, so it waits for a CI run of its own and the top's slack to be read again on its views.
