@@ -1,6 +1,13 @@
 # Every stage aims its repairs and reports at the sign-off timing of the same constraints.
 set_signoff_aim
 
+# TIMING VIEWS
+# A block's views carry the minimum period that sign-off reads inside it: with the aim on, the model writer takes
+# the aim's factors into the clock pins' minimum period (1,004.8 ps against 761.2 ps without, every arc the same).
+if {[info exists ::flow_stage] && $::flow_stage eq "views"} {
+  set_signoff_aim -off
+}
+
 # CLOCK TREE AND REPAIR OPTIONS
 # The tree is built without a skew target, and the repairs behind it keep registers and tree cells where they
 # stand; without that a repair moved a leaf's registers and took its latency from 200 to 352 ps.
