@@ -348,6 +348,16 @@ the figure. Each record below the table gives the paths, the cause and the fix.
      - -
      - -
      - -
+   * - tile views with the tile's own minimum period
+     - 4aee4f5
+     - top
+     - detailed route
+     - -329.9
+     - -143.5
+     - -21.4 (FF)
+     - 0
+     - 0
+     - 325,195 (with tiles)
    * - port slices, placed freely (branch, not kept)
      - f19284f and slices
      - top

@@ -104,6 +104,15 @@ through the tile's model; the bound now covers all paths through those outputs t
 1b37434 with -434.5 ps of setup at SS (TNS -249.1 ns), -35.0 ps of hold at FF (TNS -6.17 ns), no
 router violation, and its tile clock pins at 436.5 to 445.6 ps at SS in the tree stage.
 
+From commit 4aee4f5 the tile's timing views carry the minimum period that sign-off reads inside the
+tile (761.2 ps on ``clk``, where the views had 1,004.8 ps; ``runs/signoff_runs.rst``), and nothing
+else in them changed. The top's placement, which reads the placed tile's abstract, came out as
+before (+3.9 ps); its routed stages, which read the views, came out at -329.9 ps of setup at SS
+(TNS -143.5 ns), still the stream input behind ``stream_in_data``, and -21.4 ps of hold at FF (TNS
+-1.24 ns) from the dispatcher's feed copy registers to the tiles' feed pins, with no router
+violation, no antenna violation and no unrouted net. The tile clock pins arrive at 388.2 to 434.0 ps
+at SS (rise, earliest), 45.8 ps apart.
+
 Third pass: port slices at the fabric pins (not kept)
 -----------------------------------------------------
 
