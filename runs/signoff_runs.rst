@@ -206,3 +206,24 @@ minimum periods of 761.2 ps (``clk``) and 761.0 ps (``ring_clk``); turning off p
 figure at 1,004.8 ps, so the crossings between the two clocks are not its source. A branch writes the
 views with the aim off (``model-period``); its tile came out the same as main's, its top's DEF did
 not, so it waits for a CI run of its own and the top's slack to be read again on its views.
+
+From commit 4aee4f5 the views are written with that aim off (``flow/views.tcl`` names its stage, and
+the layout settings turn the aim off in it). The rebuilt tile is the same as before, with minimum
+periods of 761.2 ps and 761.0 ps in its views; the top's routed stages read the new views
+(``runs/top_back_end.rst``).
+
+The M4 spacing markers at the endpoint banks
+--------------------------------------------
+
+The top's runs found 32 markers of M4.S.2 (40 nm between M4 shapes along a track) at the west
+edge of each tile's ``u_ep_bank1`` macro, at (124.87 to 124.91, 64.49 to 66.79) um in the die, that
+is x = 114.93 to 114.97 um and y = 54.49 to 56.80 um in the tile. The tile's GDS shows the cause:
+one of the tile's M5 straps (114.912 to 115.032 um) lies on the west edge of the macros
+``u_ep_bank0`` and ``u_ep_bank1``, which is their pin edge, and the macro grid's vias from that strap
+down to the macros' M4 supply bars have M4 pads at 114.973 to 115.019 um. The router's wires end
+on the signal pins at 114.936 um on the same tracks, 37 nm from those pads. The markers are at the
+first and last pins of the pin groups between supply bars. The macro column of the endpoint banks
+needs to stand off the M5 strap grid (its west edge about half a strap pitch from a strap), or the
+macro grid needs to leave out the strap over the pin edge; both change the tile's floorplan or grid
+and are for a later layout. ``u_ep_bank0`` has the same geometry; the deck ran on 838 of the die's
+4,186 windows, which did not include it.
