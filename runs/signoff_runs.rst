@@ -221,8 +221,8 @@ is x = 114.93 to 114.97 um and y = 54.49 to 56.80 um in the tile. The tile's GDS
 one of the tile's M5 straps (114.912 to 115.032 um) lies on the west edge of the macros
 ``u_ep_bank0`` and ``u_ep_bank1``, which is their pin edge, and the macro grid's vias from that strap
 down to the macros' M4 supply bars have M4 pads at 114.973 to 115.019 um. The router's wires end
-on the signal pins at 114.936 um on the same tracks, 37 nm from those pads. The markers are at the
-first and last pins of the pin groups between supply bars. The macro column of the endpoint banks
+on the signal pins at 114.936 um, 37 nm from those pads where a pad shares a pin wire's track (at
+y = 54.49 and 56.80 um, for example; at 55.36 um the pad stands on another track). The macro column of the endpoint banks
 needs to stand off the M5 strap grid (its west edge about half a strap pitch from a strap), or the
 macro grid needs to leave out the strap over the pin edge; both change the tile's floorplan or grid
 and are for a later layout. ``u_ep_bank0`` has the same geometry; the deck ran on 838 of the die's
