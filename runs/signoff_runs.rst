@@ -226,4 +226,8 @@ y = 54.49 and 56.80 um, for example; at 55.36 um the pad stands on another track
 needs to stand off the M5 strap grid (its west edge about half a strap pitch from a strap), or the
 macro grid needs to leave out the strap over the pin edge; both change the tile's floorplan or grid
 and are for a later layout. ``u_ep_bank0`` has the same geometry; the deck ran on 838 of the die's
-4,186 windows, which did not include it.
+4,186 windows, which did not include it. Measured from the tile's power stage, the pin edges of
+eight of the sixteen macros stand under 0.3 um from an M5 strap: the endpoint banks 0 and 1 at
+0 nm, the selector banks 2 and 3 (east edge) at 44 nm, the maps and row buffers 2 at 150 nm and
+those of lane 1 at 280 nm. The selector banks may have the same markers in windows that no run has
+drawn.
