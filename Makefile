@@ -59,8 +59,8 @@ TILE_ENV := DESIGN=txc_tile RESULTS=$(TILE) THREADS=$(THREADS) NETLIST=$(TILE)/s
 	SDC=constraints/txc_tile_func.sdc TOP_LAYER=M6 LAYOUT_HOOK=$(LAYOUT_HOOK)
 TILE_SDC := constraints/txc_tile_func.sdc
 
-$(eval $(call layout_stage,$(TILE),1_floorplan,flow/tile_floorplan.tcl,$(TILE)/synth/netlist.v,$(TILE_ENV),$(TILE_SDC)))
-$(eval $(call layout_stage,$(TILE),2_power,flow/tile_power.tcl,$(TILE)/1_floorplan.odb,$(TILE_ENV),$(TILE_SDC)))
+$(eval $(call layout_stage,$(TILE),1_floorplan,flow/tile_floorplan.tcl,$(TILE)/synth/netlist.v,$(TILE_ENV),$(TILE_SDC) flow/tile_grid.tcl))
+$(eval $(call layout_stage,$(TILE),2_power,flow/tile_power.tcl,$(TILE)/1_floorplan.odb,$(TILE_ENV),$(TILE_SDC) flow/tile_grid.tcl))
 $(eval $(call layout_stage,$(TILE),3_scan,flow/scan_swap.tcl,$(TILE)/2_power.odb,$(TILE_ENV),$(TILE_SDC)))
 $(eval $(call layout_stage,$(TILE),4_place,flow/place.tcl,$(TILE)/3_scan.odb,$(TILE_ENV),$(TILE_SDC)))
 

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/tile_grid.tcl
 
 # DESIGN
 read_physical_libraries
@@ -99,9 +100,20 @@ set pin_grid 0.048
 set stack_gap 0.96
 set x $margin
 set y [expr {ceil($margin / $pin_grid) * $pin_grid}]
+# A pair's pin edges (the west column's west edge and the east column's east edge) keep 0.3 um from the M5
+# straps: the macro grid joins a strap over the macro to its M4 supply bars, and a via there within 40 nm of a
+# pin's wire breaks the M4 spacing rule. The pair moves east by whole sites until both edges are clear.
+set strap_clearance 0.3
 foreach pair $pairs region_area [lrange $region_areas 0 3] {
   set x [expr {$x + $free_width * $region_area / $region_total + $halo}]
   set x [expr {round($x / $site_width) * $site_width}]
+  set pair_width [expr {[column_width [lindex $pair 0]] + [column_width [lindex $pair 1]]}]
+  set steps 0
+  while {[m5_strap_distance $x $margin] < $strap_clearance
+         || [m5_strap_distance [expr {$x + $pair_width}] $margin] < $strap_clearance} {
+    set x [expr {$x + $site_width}]
+    if {[incr steps] > 100} { error "no place for the pair [lindex $pair 0] clear of the M5 straps" }
+  }
   foreach column $pair orientation {R0 MY} {
     set column_y $y
     foreach wrapper $column {
