@@ -16,7 +16,7 @@ CORNERS := SS TT FF
 .DELETE_ON_ERROR:
 .PHONY: all FORCE ci lint bench macro-views signoff-design signoff-mutants synth-tile floorplan-tile power-tile scan-tile place-tile \
 	abstract-tile synth-top floorplan-top power-top scan-top place-top early-tile early-top \
-	check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-bad check-timing mode-timing check-route \
+	check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-bad check-macro-straps check-macro-straps-bad check-timing mode-timing check-route \
 	equiv equiv-tile equiv-top signoff-tile signoff-top clean
 
 all: place-top
@@ -150,6 +150,18 @@ check-floorplan-bad:
 		echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	@grep 'FAIL' $(FLOW)/check_floorplan_bad.log
 
+# MACRO PIN EDGES AND STRAPS
+# Each macro's pin edge keeps 0.3 um from the tile's M5 straps; the bad case must fail.
+FAKERAM_LEFS := $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
+check-macro-straps: $(TILE)/2_power.odb
+	python3 scripts/check_macro_straps.py $(TILE)/2_power.def $(FAKERAM_LEFS)
+
+check-macro-straps-bad:
+	@if python3 scripts/check_macro_straps.py tests/cases/bad_macro_straps.def $(FAKERAM_LEFS) \
+		> $(FLOW)/check_macro_straps_bad.log 2>&1; then \
+		echo "check_macro_straps passed a bad placement"; exit 1; fi
+	@grep 'FAIL' $(FLOW)/check_macro_straps_bad.log
+
 # SRAM VIEWS FOR SIGN-OFF
 # Copies of the kit's fakeram Liberty with the power groups removed and the timing unchanged.
 MACRO_VIEWS := $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x32,$(FLOW)/macros/$(macro).lib)
@@ -210,7 +222,7 @@ bench: signoff-design
 ci: lint signoff-design
 	$(MAKE) -j2 signoff-mutants place-top
 	$(MAKE) -j4 mode-timing
-	$(MAKE) check-floorplan check-floorplan-bad equiv
+	$(MAKE) check-floorplan check-floorplan-bad check-macro-straps check-macro-straps-bad equiv
 	$(MAKE) -j2 early-tile early-top
 	$(MAKE) gds-top
 	$(MAKE) -k check-timing check-route
