@@ -358,6 +358,26 @@ the figure. Each record below the table gives the paths, the cause and the fix.
      - 0
      - 0
      - 325,195 (with tiles)
+   * - macro pairs 0.3 um clear of the M5 straps
+     - 62738de
+     - tile
+     - detailed route
+     - -66.8
+     - -9.8
+     - -1.6 (FF)
+     - 0
+     - 0
+     - -
+   * - macro pairs 0.3 um clear of the M5 straps
+     - 62738de
+     - top
+     - detailed route
+     - -291.0
+     - -111.6
+     - -9.7 (FF)
+     - 0
+     - 0
+     - 325,657 (with tiles)
    * - port slices, placed freely (branch, not kept)
      - f19284f and slices
      - top

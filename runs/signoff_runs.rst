@@ -231,3 +231,13 @@ eight of the sixteen macros stand under 0.3 um from an M5 strap: the endpoint ba
 0 nm, the selector banks 2 and 3 (east edge) at 44 nm, the maps and row buffers 2 at 150 nm and
 those of lane 1 at 280 nm. The selector banks may have the same markers in windows that no run has
 drawn.
+
+From commit 62738de the tile's floorplan moves each macro pair east by whole sites until both of
+its pin edges stand at least 0.3 um from an M5 strap, with the strap settings shared between the
+floorplan and the power stage (``flow/tile_grid.tcl``); ``make check-macro-straps`` holds the
+power stage's DEF to that clearance in CI, and fails the bad placement in ``tests/cases``. The pairs
+moved 0.92 to 1.19 um, and the nearest pin edge now stands 0.312 um from a strap. In the rebuilt
+tile's GDS no M4 via pad stands within 40 nm of a pin wire's end on its track, where the layout of
+4aee4f5 had 18 such pairs (nine at each endpoint bank). The top's sign-off DRC has not yet run on
+that layout, so ``txc_top:drc:rule/M4.S.2`` stays in ``signoff/pending``.
+
