@@ -241,3 +241,43 @@ tile's GDS no M4 via pad stands within 40 nm of a pin wire's end on its track, w
 4aee4f5 had 18 such pairs (nine at each endpoint bank). The top's sign-off DRC has not yet run on
 that layout, so ``txc_top:drc:rule/M4.S.2`` stays in ``signoff/pending``.
 
+
+Tile, whole run on the layout of commit 4aee4f5
+------------------------------------------------
+
+``signoff run signoff/txc_tile.toml -j 3 --record`` on the tile that the build of 4aee4f5 took to
+GDS (the same tile as at 1b37434; its views now carry a minimum period of 761.2 ps). A first start
+at ``-j 6`` beside the top's run was stopped by the machine's memory after 40 minutes; the second
+ran beside the top's checks and had reached, after four hours, when the session had to land::
+
+    PASS  lock, size, design, structure, placement, lvs, equiv, crossings, coverage, bench, rtl,
+          grid, power, parasitics, electrical, corners, macros, gatesim, routing, drc (14210 s)
+    OPEN  ir           drop/VDD 1.0138 %, drop/VSS 1.08 % (at most 0.6; listed)
+    OPEN  slack        70 of 72 items passed: setup/func/SS and setup/mbist/SS -24.5 ps,
+          feed_valid to u_feed_decoder.data_q[19]; 149 of 49,654 endpoints, 1.353 ns (listed)
+
+clocks, sdc, constrained, exceptions, goals and mutants had no verdict yet, and the run ends with
+the session, so it wrote no row into ``runs/signoff.csv``.
+
+Top, checks with ``--only`` on the layout of commit 4aee4f5
+-----------------------------------------------------------
+
+A whole run of the top (``-j 8 --record``) started beside the tile's and, after 2 hours 15 minutes,
+had passed rtl, gatesim, bench, coverage and placement and left mutants open (1 of 2 items, listed),
+with crossings still running: sign-off ran one timing or audit job at a time while the tile's run
+held memory beside it, at about half the pace of the fifth start. It could not end within the
+session, so it was stopped, and the checks that no routed top has had a verdict from (clocks, sdc,
+constrained, exceptions) ran with ``--only`` together with routing, goals, slack and electrical,
+into ``build/signoff/txc_top_rest``. After 2 hours 20 minutes that run had no verdict yet; its
+timing reports, read directly, show:
+
+- minimum period at each tile's clock pin: 761.2 ps against 833 ps, met by 71.8 ps (the miss of
+  171.8 ps is gone with the views of 4aee4f5);
+- setup at SS in func and mbist: -117.5 ps, ``stream_in_data[197]`` to
+  ``u_stream_input.head_word[197]``, 5 paths in the report (the layout of ce9bf82 read -151.3 ps);
+  no setup miss in shift or capture;
+- hold at FF in shift: -22.4 ps, at TT -8.6 ps in shift and capture; the FF reports of func,
+  capture and mbist were not yet written.
+
+These are report figures, not verdicts; ``signoff/pending`` keeps the misses as the last verdicts
+gave them.
