@@ -239,7 +239,9 @@ power stage's DEF to that clearance in CI, and fails the bad placement in ``test
 moved 0.92 to 1.19 um, and the nearest pin edge now stands 0.312 um from a strap. In the rebuilt
 tile's GDS no M4 via pad stands within 40 nm of a pin wire's end on its track, where the layout of
 4aee4f5 had 18 such pairs (nine at each endpoint bank). The top's sign-off DRC has not yet run on
-that layout, so ``txc_top:drc:rule/M4.S.2`` stays in ``signoff/pending``.
+that layout, so ``txc_top:drc:rule/M4.S.2`` stays in ``signoff/pending``. The sign-off command's
+early checks of the rebuilt placed tile (``make early-tile``) pass, and both placed netlists are
+proved equal to the RTL.
 
 
 Tile, whole run on the layout of commit 4aee4f5
