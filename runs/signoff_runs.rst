@@ -253,13 +253,14 @@ at ``-j 6`` beside the top's run was stopped by the machine's memory after 40 mi
 ran beside the top's checks and had reached, after four hours, when the session had to land::
 
     PASS  lock, size, design, structure, placement, lvs, equiv, crossings, coverage, bench, rtl,
-          grid, power, parasitics, electrical, corners, macros, gatesim, routing, drc (14210 s)
+          grid, power, parasitics, electrical, corners, macros, gatesim, routing, drc (14210 s),
+          mutants (15063 s)
     OPEN  ir           drop/VDD 1.0138 %, drop/VSS 1.08 % (at most 0.6; listed)
     OPEN  slack        70 of 72 items passed: setup/func/SS and setup/mbist/SS -24.5 ps,
           feed_valid to u_feed_decoder.data_q[19]; 149 of 49,654 endpoints, 1.353 ns (listed)
 
-clocks, sdc, constrained, exceptions, goals and mutants had no verdict yet, and the run ends with
-the session, so it wrote no row into ``runs/signoff.csv``.
+clocks, sdc, constrained, exceptions and goals had no verdict yet after 4 hours 30 minutes, and
+the run ended with the session, so it wrote no row into ``runs/signoff.csv``.
 
 Top, checks with ``--only`` on the layout of commit 4aee4f5
 -----------------------------------------------------------
