@@ -1,5 +1,8 @@
 include = "signoff/txc_tile.limits.toml"
 design = "designs/txc_tile.json"
+# The constraint audits of the routed tile take 40 to 47 minutes a mode, close to the hour that the default patience
+# of 3 allows, so every time-out is six times its base.
+patience = 6
 
 [files]
 synth = "build/flow/txc_tile/synth/netlist.v"
