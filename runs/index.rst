@@ -438,6 +438,16 @@ the figure. Each record below the table gives the paths, the cause and the fix.
      - -
      - 0 in the judged rules
      - 17,197.9
+   * - whole sign-off run of the tile
+     - 0f76dc1
+     - tile
+     - sign-off
+     - -10.8
+     - -0.05
+     - +4.8 (FF)
+     - -
+     - 0
+     - 19,560.6
 
 Records
 -------

@@ -368,3 +368,62 @@ Tile, constraint audits on the GDS of 0f76dc1
 a clean-clone CI run: after 70 minutes its audits of func, shift and capture at SS had run 40
 minutes with the one of mbist still waiting, and it was stopped without a verdict when the session
 had to land. No whole run of the tile has judged this GDS.
+
+Tile, whole run on the layout of commit 0f76dc1
+-----------------------------------------------
+
+``signoff run signoff/txc_tile.toml -j 8 --record`` alone on the machine, on the tile GDS of the
+build of 0f76dc1: 108 minutes, ``SIGNOFF OPEN``, and its row in ``runs/signoff.csv``. A first start
+failed crossings after 8 minutes and was stopped::
+
+    FAIL  crossings    9 of 11 items passed
+          fail unlisted/func: 1 crossings with no [[crossing]] entry: u_ring_stop.shadow_q[90]
+          (ring_clk) to scan_out[6] (clk) (and mbist)
+
+The chains are stitched again at each placement, and in this tile the ring stop's shadow register
+now ends chain 6, as it did at the top before 56bf98e. The tile's configuration lists it with the
+same reason as the top's entry had, and the second start gave::
+
+    PASS  lock, size, placement, design, structure, grid, bench, coverage, crossings (12 of 12),
+          equiv, rtl, lvs, macros, parasitics, electrical (25 of 25), corners, power, gatesim
+          (24 of 24), drc, routing, mutants (2 of 2), exceptions, clocks (26 of 26),
+          constrained (33 of 33), sdc (39 of 39)
+    OPEN  slack        70 of 72 items passed
+          fail setup/func/SS: -0.010841 ns, feed_valid to u_feed_decoder.data_q[110]$_DFFE_PP_/D;
+          12 of 49654 endpoints miss, by 0.05137 ns in all (and mbist)
+    OPEN  ir           drop/VDD 0.86222 % (at most 0.6), 5.43 mV at clock_macro81629
+          (155.466, 42.39); drop/VSS 0.82698 %, 5.21 mV at clock_macro81631 (177.984, 42.66)
+    SIGNOFF OPEN txc_tile (not signed off): 25 passed; open: ir, slack
+
+With patience 6 the four constraint audits ended in 25 to 47 minutes each, and every check that
+the layouts up to 4aee4f5 left without a verdict now passes. Hold is met at +4.8 ps. Against the
+whole run on the layout of 4aee4f5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 4aee4f5
+     - 0f76dc1
+   * - Setup at SS (ps)
+     - -24.5
+     - -10.8
+   * - Failing endpoints, sum (ns)
+     - 149, 1.353
+     - 12, 0.051
+   * - Hold (ps)
+     - +2.5
+     - +4.8
+   * - IR drop VDD / VSS (%)
+     - 1.01 / 1.08
+     - 0.86 / 0.83
+   * - Cell area (um2)
+     - 19,521.3
+     - 19,560.6
+   * - Workload power (mW)
+     - 73.4
+     - 73.3
+
+The decap cells that now fill the wide gaps hold the drop down, and its worst point moved from the
+west SRAM column to the SRAM clock buffers beside the macro column near x = 155 um, at the south
+edge of the core. The slack is still the feed decoder's registers behind ``feed_valid``.
