@@ -395,7 +395,7 @@ same reason as the top's entry had, and the second start gave::
           (155.466, 42.39); drop/VSS 0.82698 %, 5.21 mV at clock_macro81631 (177.984, 42.66)
     SIGNOFF OPEN txc_tile (not signed off): 25 passed; open: ir, slack
 
-With patience 6 the four constraint audits ended in 25 to 47 minutes each, and every check that
+With patience 6 the four constraint audits ended in 32 to 41 minutes each, three side by side, and every check that
 the layouts up to 4aee4f5 left without a verdict now passes. Hold is met at +4.8 ps. Against the
 whole run on the layout of 4aee4f5:
 
@@ -424,6 +424,7 @@ whole run on the layout of 4aee4f5:
      - 73.4
      - 73.3
 
-The decap cells that now fill the wide gaps hold the drop down, and its worst point moved from the
-west SRAM column to the SRAM clock buffers beside the macro column near x = 155 um, at the south
-edge of the core. The slack is still the feed decoder's registers behind ``feed_valid``.
+The layout differs from that of 4aee4f5 in the macro pairs moved clear of the straps (62738de) and
+in the decap fill, and which of the two lowered the drop was not measured. Its worst point moved
+from the west SRAM column to the SRAM clock buffers beside the macro column near x = 155 um, at the
+south edge of the core. The slack is still the feed decoder's registers behind ``feed_valid``.
