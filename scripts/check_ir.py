@@ -8,11 +8,11 @@ top's reaches those pins, so the die's worst drop on a rail is at most the sum o
 
 With --shift, the same is judged at the power of scan shift, from the reports of scripts/shift_power.tcl: each
 level's drop is taken in the ratio of its shift power to its workload power. Where the top's solve counts the
-tiles' power at their pins (its total power exceeds the top's own by more than 1%), the tiles' shift power is
-added to the top's. This assumes that shift current spreads over a level like the workload's.
+tiles' power at their pins (its total power is at least that of all tiles in the workload, far above the top's
+own cells), the tiles' shift power is added to the top's. This assumes that shift current spreads over a level
+like the workload's.
 """
 import argparse
-import json
 import re
 import sys
 from pathlib import Path
@@ -72,22 +72,15 @@ def read_shift(path):
     return float(found[0])
 
 
-def top_own_power_mw(folder):
-    path = Path(folder) / "report.json"
-    if not path.is_file():
-        fail_run(f"no sign-off report {path}")
-    figures = json.loads(path.read_text()).get("figures", {})
-    if "power_mw" not in figures:
-        fail_run(f"{path} has no power_mw figure")
-    return float(figures["power_mw"])
-
-
 # Power in mW that each level's solve of the workload and of scan shift stands for.
 cases = [("the workload's power", None)]
 if arguments.shift:
     shift = {"txc_tile": read_shift(arguments.shift[0]), "txc_top": read_shift(arguments.shift[1])}
+    # The sign-off report's power figure counts the tiles whenever the tile's run exists, so it can't tell
+    # whether the solve drew their current; the solved power itself can.
     top_solved = read_report(arguments.top, "VDD")["power"] * 1000.0
-    if top_solved > 1.01 * top_own_power_mw(arguments.top):
+    tile_solved = read_report(arguments.tile, "VDD")["power"] * 1000.0
+    if top_solved >= arguments.tiles * tile_solved:
         shift["txc_top"] += arguments.tiles * shift["txc_tile"]
     cases.append(("the power of scan shift", shift))
 
