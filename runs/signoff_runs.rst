@@ -426,5 +426,5 @@ whole run on the layout of 4aee4f5:
 
 The layout differs from that of 4aee4f5 in the macro pairs moved clear of the straps (62738de) and
 in the decap fill, and which of the two lowered the drop was not measured. Its worst point moved
-from the west SRAM column to the SRAM clock buffers beside the macro column near x = 155 um, at the
-south edge of the core. The slack is still the feed decoder's registers behind ``feed_valid``.
+from the west SRAM column to the SRAM clock buffers beside the macro column near x = 155 um, in the
+south quarter of the core. The slack is still the feed decoder's registers behind ``feed_valid``.
