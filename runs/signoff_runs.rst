@@ -428,3 +428,30 @@ The layout differs from that of 4aee4f5 in the macro pairs moved clear of the st
 in the decap fill, and which of the two lowered the drop was not measured. Its worst point moved
 from the west SRAM column to the SRAM clock buffers beside the macro column near x = 155 um, in the
 south quarter of the core. The slack is still the feed decoder's registers behind ``feed_valid``.
+
+Top, power, ir and levels with the tile's report
+------------------------------------------------
+
+``--only levels,power,ir`` on the top's layout of 56bf98e, after the tile's whole run, into its own
+output folder (42 minutes)::
+
+    PASS  power        4 of 4 items passed
+          note: each txc_tile counts with the 73.31 mW of its own run
+    OPEN  ir           drop/VDD 10.916 % (at most 1.8), 68.8 mV at u_tile4 (453.357, 355.243);
+          drop/VSS 10.669 %, 67.2 mV at u_tile1 (453.357, 97.993)
+    OPEN  levels       fail txc_tile: build/signoff/txc_tile/report.json says OPEN
+    figures: power_mw=485.26
+
+The drop is the one that the runs up to ce9bf82 gave, at the tiles' centre lines
+(``runs/power_grid.rst``). ``make check-ir`` on these reports fails::
+
+    FAIL  VDD: 14.73% at 1.25 times the workload's power (limit 3%): txc_tile 1.08%, txc_top 13.65%
+    FAIL  VSS: 14.37% ...: txc_tile 1.03%, txc_top 13.33%
+    FAIL  VDD: 4.17% at 1.25 times the power of scan shift: txc_tile 0.29%, txc_top 3.88%
+          (1.25 x 19.55 mV at 137.8 mW)
+    FAIL  VSS: 4.06% ...
+
+Its first reading of the shift case was 0.88%, because the script took the sign-off report's power
+figure as the top's own cells and so did not see that the solve held the tiles' current. That
+figure counts the tiles whenever the tile's run exists. The script now tells it from the solved
+power (at least six tiles' workload power), and adds the tiles' shift power to the top's.
