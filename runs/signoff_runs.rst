@@ -455,3 +455,20 @@ Its first reading of the shift case was 0.88%, because the script took the sign-
 figure as the top's own cells and so did not see that the solve held the tiles' current. That
 figure counts the tiles whenever the tile's run exists. The script now tells it from the solved
 power (at least six tiles' workload power), and adds the tiles' shift power to the top's.
+
+Top, constraint audits at patience 8
+------------------------------------
+
+``--only clocks,sdc,constrained,exceptions -j 4`` on the top's layout of 56bf98e, into its own
+output folder: 3 hours 53 minutes, two audits side by side. Each audit took about 100 minutes
+(func and shift from 09:59 to 11:39, then capture and mbist). Every item of the four checks
+passed; each failed only on its pending row, which nothing fails under any more::
+
+    FAIL  clocks       26 of 27 items passed
+          fail pending/*: nothing fails under the pending row txc_top:clocks: remove the row
+    FAIL  sdc          39 of 40 items passed (the same)
+    FAIL  constrained  33 of 34 items passed (the same)
+    FAIL  exceptions   3 of 4 items passed (the same)
+    figures: timed_endpoints=1.9332e+05 exceptions=44 excepted_endpoints=4024
+
+The four rows are removed, so no check of the top is left without a verdict.
