@@ -30,3 +30,8 @@ name = "clk"
 modes = ["shift", "capture"]
 period_ns = 6.667
 uncertainty_ns = [0.010, 0.025]
+
+# Outline at 63% utilization, cells, taps and macros over the core
+[[goal]]
+figure = "die_area_um2"
+max = 50900

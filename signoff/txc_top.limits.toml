@@ -67,3 +67,8 @@ output_pct = [0, 50]
 [[goal]]
 figure = "bench_blocks_per_kcycle"
 min = 5700
+
+# 2:1 outline with the tiles at 63% utilization and channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 408300
