@@ -25,3 +25,8 @@ set_opt_config -close_reachable 1
 if {[info exists ::flow_stage] && $::flow_stage eq "place"} {
   set_effort high
 }
+
+# SHIFT HOLD OPTIONS
+# The shift repair pads only the scan inputs that miss hold. Padding every end within the margin put over 2,500
+# buffers into the tile and 4,955 into the top in an earlier repair after routing, most at ends that met hold.
+set ::shift_hold_options {-hold_missed_only}
