@@ -59,14 +59,14 @@ module txc_feed_decoder
     end
   end
 
+  // The fields load in every cycle and only valid_q qualifies them. Loaded on feed_valid, the enable reached
+  // 276 registers within the part of the cycle that the tile keeps of the feed port.
   always_ff @(posedge clk) begin
-    if (feed_valid) begin
-      op_q <= feed_op;
-      lane_q <= feed_lane;
-      addr_q <= feed_addr;
-      last_q <= feed_last;
-      data_q <= feed_data;
-    end
+    op_q <= feed_op;
+    lane_q <= feed_lane;
+    addr_q <= feed_addr;
+    last_q <= feed_last;
+    data_q <= feed_data;
   end
 
   // SLICE OPERATIONS
