@@ -41,10 +41,11 @@ set lane_area [dict map {lane count} $lane_flops { expr {$cell_area * $count / m
 puts "FLOORPLAN lane flops [dict values $lane_flops] of $flops"
 
 # OUTLINE
-# Tree, hold buffers and repair take about a tenth more cell area, and cells plus macros fill 63% of the core at the end.
+# Cells and macros fill 63% of the core once placed. Scan flops, taps and the placement's buffers add 8.8% to the
+# synthesized cell area (18,804 against 17,287 um2 in the build of 0f76dc1).
 set utilization 0.63
-set repair_growth 1.10
-set core_area [expr {($cell_area * $repair_growth + $macro_area) / $utilization}]
+set placement_growth 1.09
+set core_area [expr {($cell_area * $placement_growth + $macro_area) / $utilization}]
 
 # The tile's shape follows from the top: three tiles a row and two rows about an 80 um spine make a 2:1 die when
 # 3 w = 4 h + 2 x 80, which with w h = core area gives the height below. A macro column stands 126 um (one map over
@@ -56,7 +57,8 @@ set column_height 126.0
 set shaped_height [expr {(-2 * $spine + sqrt(4 * $spine * $spine + 48 * $core_area)) / 8}]
 set core_height [expr {ceil(max($shaped_height, $column_height + 20.0) / $row_height) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-set margin 1.08
+# Two rows of margin hold the pins on the spine edge and keep the top's straps clear of the rows.
+set margin 0.54
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
