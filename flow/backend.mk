@@ -8,7 +8,12 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(P
 
 # TILE
 $(eval $(call layout_stage,$(TILE),5_cts,flow/cts.tcl,$(TILE)/4_place.odb,$(TILE_ENV),$(TILE_SDC) $(BACKEND_SCRIPTS)))
-$(eval $(call layout_stage,$(TILE),6_route,flow/route.tcl,$(TILE)/5_cts.odb,$(TILE_ENV),$(TILE_SDC) $(BACKEND_SCRIPTS)))
+# Global routing with the functional repairs, the shift-mode hold repair in a session with the shift constraints
+# alone, then detailed routing.
+$(eval $(call layout_stage,$(TILE),6_groute,flow/global_route.tcl,$(TILE)/5_cts.odb,$(TILE_ENV),$(TILE_SDC) $(BACKEND_SCRIPTS)))
+TILE_SHIFT_ENV := $(subst SDC=$(TILE_SDC),SDC=constraints/txc_tile_shift.sdc,$(TILE_ENV))
+$(eval $(call layout_stage,$(TILE),6_shift,flow/shift_hold.tcl,$(TILE)/6_groute.odb,$(TILE_SHIFT_ENV),constraints/txc_tile_shift.sdc $(BACKEND_SCRIPTS)))
+$(eval $(call layout_stage,$(TILE),6_route,flow/route.tcl,$(TILE)/6_shift.odb,$(TILE_ENV),$(TILE_SDC) $(BACKEND_SCRIPTS)))
 $(eval $(call layout_stage,$(TILE),6_final,flow/finish.tcl,$(TILE)/6_route.odb,$(TILE_ENV),$(TILE_SDC) $(BACKEND_SCRIPTS)))
 
 cts-tile: $(TILE)/5_cts.odb
@@ -41,7 +46,11 @@ TOP_BACKEND_ENV := $(subst $(TILE)/txc_tile_SS.lib,$(TILE_VIEWS)/txc_tile_SS.lib
 TOP_BACKEND_INPUTS := $(TOP_INPUTS) $(BACKEND_SCRIPTS) $(foreach corner,SS FF,$(TILE_VIEWS)/txc_tile_$(corner).lib)
 
 $(eval $(call layout_stage,$(TOP),5_cts,flow/top_cts.tcl,$(TOP)/4_place.odb,$(TOP_BACKEND_ENV),$(TOP_BACKEND_INPUTS)))
-$(eval $(call layout_stage,$(TOP),6_route,flow/route.tcl,$(TOP)/5_cts.odb,$(TOP_BACKEND_ENV),$(TOP_BACKEND_INPUTS)))
+$(eval $(call layout_stage,$(TOP),6_groute,flow/global_route.tcl,$(TOP)/5_cts.odb,$(TOP_BACKEND_ENV),$(TOP_BACKEND_INPUTS)))
+TOP_SHIFT_ENV := $(subst SDC=constraints/txc_top_func.sdc,SDC=constraints/txc_top_shift.sdc,$(TOP_BACKEND_ENV))
+$(eval $(call layout_stage,$(TOP),6_shift,flow/shift_hold.tcl,$(TOP)/6_groute.odb,$(TOP_SHIFT_ENV),\
+	constraints/txc_top_shift.sdc $(TOP_BACKEND_INPUTS)))
+$(eval $(call layout_stage,$(TOP),6_route,flow/route.tcl,$(TOP)/6_shift.odb,$(TOP_BACKEND_ENV),$(TOP_BACKEND_INPUTS)))
 $(eval $(call layout_stage,$(TOP),6_final,flow/finish.tcl,$(TOP)/6_route.odb,$(TOP_BACKEND_ENV),$(TOP_BACKEND_INPUTS)))
 
 cts-top: $(TOP)/5_cts.odb

@@ -1,5 +1,5 @@
 source flow/corners.tcl
-read_stage_corners 5_cts 1
+read_stage_corners 6_shift 1
 
 # SETTINGS
 set top_layer $::env(TOP_LAYER)
@@ -10,51 +10,8 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 set_dont_use $dont_use_cells
 
 # GLOBAL ROUTE
-# Overflow stops the stage here, because detailed routing of a crowded die does not converge.
+# The detailed router follows a global route of the repaired placement.
 global_route -congestion_report_file $results/6_route_congestion.rpt
-estimate_parasitics -global_routing
-report_stage 6_global
-
-# REPAIR ON GLOBAL ROUTES
-# The functional constraints hold scan_en at 0, and a constant net has no slew, so the scan enable tree is repaired
-# with that case lifted. Sign-off reads its slew in every mode (348 ps against 320 ps at the top's merger).
-global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup {*}[tool_options tree_repair_options]
-repair_timing -hold -hold_margin 10 {*}[tool_options tree_repair_options]
-puts [format "functional FF hold before the shift repair %.1f ps" [worst_slack -min -corner FF]]
-
-# SHIFT HOLD
-# In shift mode every register of a level takes one phase clock, so scan paths within a level can miss hold where
-# the functional repair never looks (the ring master's SI pins at -45.8 ps at FF). They are repaired here with the
-# shift constraints alone, which replace the functional ones until these are read again. Every cell that stands
-# is kept, so that only new buffers pad the scan inputs (the tiles' too) and clock gate enables. Hold at other register and macro
-# inputs, whose checks in the library do not depend on scan_en, stays with the functional repair, and so do the
-# scan ports, which the top's flat timing judges.
-set kept {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend kept $inst
-  }
-}
-read_sdc [regsub {_func\.sdc$} $::env(SDC) _shift.sdc]
-set_propagated_clock [all_clocks]
-apply_layout_hook
-set functional_inputs {}
-foreach pin [all_registers -data_pins] {
-  if {![regexp {/(SI|ENA|scan_in\[[0-9]+\])$} [get_full_name $pin]]} { lappend functional_inputs $pin }
-}
-set_false_path -hold -to $functional_inputs
-set_false_path -hold -from [all_inputs]
-repair_timing -hold -hold_margin 10 {*}[tool_options tree_repair_options] {*}[tool_options shift_hold_options]
-foreach inst $kept { $inst setDoNotTouch 0 }
-read_constraints_after_tree
-puts [format "functional FF hold after the shift repair %.1f ps" [worst_slack -min -corner FF]]
-detailed_placement
-global_route -end_incremental -congestion_report_file $results/6_route_congestion.rpt
 check_placement
 
 # ANTENNAS

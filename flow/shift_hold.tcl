@@ -1,0 +1,39 @@
+source flow/corners.tcl
+read_stage_corners 6_groute 1
+set_routing_layers -signal M2-$::env(TOP_LAYER) \
+  -clock [expr {[info exists ::env(CLOCK_LAYERS)] ? $::env(CLOCK_LAYERS) : "M2-$::env(TOP_LAYER)"}]
+set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
+set_dont_use $dont_use_cells
+global_route -congestion_report_file $results/6_shift_congestion.rpt
+estimate_parasitics -global_routing
+
+# SHIFT HOLD
+# In shift mode every register of a level takes one phase clock, so scan paths within a level can miss hold where
+# the functional repair never looks (the ring master's SI pins at -45.8 ps at FF in sign-off). This stage reads the
+# shift constraints alone, in a session of its own, because constraints and exceptions read into one session stay
+# there when another mode's file is read after them. Every cell that stands is kept, so that only new buffers pad
+# the scan inputs (the tiles' too) and the clock gate enables. Hold at other register and macro inputs, whose
+# checks in the library do not depend on scan_en, stays with the functional repair, and so do the scan ports,
+# which the top's flat timing judges.
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend kept $inst
+  }
+}
+set functional_inputs {}
+foreach pin [all_registers -data_pins] {
+  if {![regexp {/(SI|ENA|scan_in\[[0-9]+\])$} [get_full_name $pin]]} { lappend functional_inputs $pin }
+}
+set_false_path -hold -to $functional_inputs
+set_false_path -hold -from [all_inputs]
+puts [format "shift hold before the repair: %.1f ps at FF, %.1f ps at SS" [worst_slack -min -corner FF] [worst_slack -min -corner SS]]
+global_route -start_incremental
+repair_timing -hold -hold_margin 10 {*}[tool_options tree_repair_options] {*}[tool_options shift_hold_options]
+foreach inst $kept { $inst setDoNotTouch 0 }
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/6_shift_congestion.rpt
+check_placement
+puts [format "shift hold after the repair: %.1f ps at FF, %.1f ps at SS" [worst_slack -min -corner FF] [worst_slack -min -corner SS]]
+write_stage 6_shift
