@@ -1,12 +1,8 @@
-# Every stage aims its repairs and reports at the sign-off timing of the same constraints.
-set_signoff_aim
-
-# TIMING VIEWS
-# A block's views carry the minimum period that sign-off reads inside it: with the aim on, the model writer takes
-# the aim's factors into the clock pins' minimum period (1,004.8 ps against 761.2 ps without, every arc the same).
-if {[info exists ::flow_stage] && $::flow_stage eq "views"} {
-  set_signoff_aim -off
-}
+# SIGN-OFF AIM
+# Sign-off times the libraries' tables on one extraction, with the constraints' derates and no crosstalk. The
+# tool's default aim adds its own crosstalk and a factor on late data, and read the routed tile's worst setup
+# 56 ps below sign-off's.
+set_signoff_aim -placed
 
 # CLOCK TREE AND REPAIR OPTIONS
 # The tree is built without a skew target, and the repairs behind it keep registers and tree cells where they
