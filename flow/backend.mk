@@ -1,5 +1,5 @@
 # BACK END
-.PHONY: cts-tile route-tile finish-tile gds-tile views-tile cts-top route-top finish-top gds-top pictures pictures-placed
+.PHONY: cts-tile route-tile finish-tile gds-tile views-tile retime-tile cts-top route-top finish-top gds-top pictures pictures-placed
 
 BACKEND_SCRIPTS := flow/corners.tcl
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -19,6 +19,16 @@ gds-tile: $(TILE)/6_final.gds
 $(TILE)/6_final.gds: $(TILE)/6_final.odb flow/gds.py
 	python3 flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(TILE)/6_final.def --out $@ --lef $(KIT_LEFS) --gds $(KIT_GDS) \
 		--empty 'fakeram.*' > $(TILE)/6_final_gds.log 2>&1 || { tail -20 $(TILE)/6_final_gds.log; exit 1; }
+
+# RE-TIMING
+# The routed tile timed again with the current constraints and layout settings, its database unchanged. An earlier
+# build can be timed in a copy of its folder (make retime-tile TILE=FOLDER), at one corner alone (RETIME_CORNERS=SS)
+# or on another extraction's parasitics (RETIME_SPEF=FILE).
+RETIME_CORNERS ?=
+RETIME_SPEF ?=
+retime-tile:
+	STAGE=6_final RETIME_CORNERS="$(RETIME_CORNERS)" RETIME_SPEF="$(RETIME_SPEF)" $(TILE_ENV) $(LAYOUT) flow/retime.tcl \
+		> $(TILE)/6_final_retimed.log 2>&1 || { tail -30 $(TILE)/6_final_retimed.log; exit 1; }
 
 # TILE VIEWS
 # The routed tile's LEF and one timing model a corner, each written in a session with that corner alone.

@@ -71,6 +71,6 @@ proc report_stage {name} {
   }
   close $out
   report_design_area >> $file
-  report_checks -path_delay max -group_path_count 3 -digits 1 -corner SS >> $file
-  report_checks -path_delay min -group_path_count 3 -digits 1 -corner FF >> $file
+  report_checks -path_delay max -group_path_count 3 -digits 1 -corner [lindex $::repair_corners 0] >> $file
+  report_checks -path_delay min -group_path_count 3 -digits 1 -corner [lindex $::repair_corners end] >> $file
 }
