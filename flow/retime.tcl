@@ -15,3 +15,15 @@ if {[info exists ::env(RETIME_SPEF)] && $::env(RETIME_SPEF) ne ""} {
   extract_routed_parasitics ${stage}_retimed
 }
 report_stage ${stage}_retimed
+
+# ENDPOINTS
+# Every endpoint's worst setup slack at the first corner and worst hold slack at the last, so that they can be
+# set beside sign-off's by pin.
+set out [open $results/${stage}_retimed_endpoints.txt w]
+foreach {side corner} [list max [lindex $repair_corners 0] min [lindex $repair_corners end]] {
+  foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1000000 -endpoint_path_count 1] {
+    puts $out [format "%s %s %.1f %s %s" $side $corner [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+  }
+}
+close $out
