@@ -448,6 +448,16 @@ the figure. Each record below the table gives the paths, the cause and the fix.
      - -
      - 0
      - 19,560.6
+   * - layout tool aimed at table timing (re-timed, not rebuilt)
+     - 0f76dc1 (settings of d752609)
+     - tile
+     - detailed route
+     - -13.9 (was -66.9)
+     - -0.12
+     - +11.6 (FF)
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -463,3 +473,4 @@ Records
 - ``signoff_runs.rst``: the whole sign-off runs of the routed levels, and what each decided.
 - ``routed_checks.rst``: the project's own checks of the routed levels.
 - ``power_grid.rst``: the top's drop, where the solver draws each tile's current, and a denser mesh and pin pieces tried on the power stage.
+- ``flow_timing_aim.rst``: why the flow's routed timing of the tile read 56 ps worse than sign-off's, and the aim that now reads within 8 ps of it near the failing line.
