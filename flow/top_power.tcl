@@ -18,12 +18,14 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 
 # BUMP MESH
-# Bumps sit on a 50 um grid from (25, 25), VDD and VSS alternating like a chessboard. Each bump row and column
-# gets a VDD and a VSS strap with centres 5.6 um apart about the bump, so every bump lands on a strap of its own net.
+# Bumps sit on a 50 um grid from (25, 25), VDD and VSS alternating like a chessboard. A VDD and a VSS strap with
+# centres 5.6 um apart stand about each bump row and column, so every bump lands on a strap of its own net. The
+# pairs repeat every 12.5 um, a quarter of the bump pitch, at the layers' widest 2.0 um: at the bump pitch alone
+# each tile's M7 straps reached the mesh only every 50 um, and the tiles' current gave 10.9% of drop.
 set core_origin [expr {double([[[ord::get_db_block] getCoreArea] xMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 set mesh_offset [expr {22.2 - $core_origin}]
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.0 -pitch 50.0 -offset $mesh_offset -starts_with POWER
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.0 -pitch 50.0 -offset $mesh_offset -starts_with POWER
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.6 -pitch 12.5 -offset $mesh_offset -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 3.6 -pitch 12.5 -offset $mesh_offset -starts_with POWER
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
