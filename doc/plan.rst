@@ -885,9 +885,11 @@ The outline is 2:1 with the tiles in two rows of three about a horizontal
 spine. Tiles 0, 1 and 2 form the south row from west to east, and tiles 3, 4
 and 5 the north row, mirrored about the x axis (MX) so that the pins of all tiles
 face the spine. The ring then zigzags west to east through the columns, and
-each shift phase is one column. The dispatcher and the merger sit at the
-spine's west end next to their ports, and the table builder and the clock
-gates at its centre.
+each shift phase is one column. A port band at the spine's west end holds
+the first register of every fabric port bit. The merger's assemblers stand in
+a row east of it, the stream input and the front of the dispatcher east of
+them, and the table builder and the clock gates at the spine's centre
+(section West end).
 
 Sizes
 -----
@@ -921,6 +923,14 @@ replace them.
    * - spine
      - 80 um
      - set by routing (below), not by the top's 5,800 um2 of cells
+   * - port band
+     - 36 x 76.8 um
+     - 1,130 um2 of port registers at 41%, every register within 46 um of
+       its pin (section West end)
+   * - assembler row
+     - 120 x 76.8 um
+     - six assemblers of about 760 um2, the arbiter and the west tiles'
+       port and feed registers, about 5,000 um2 at 54%
    * - die
      - 766 x 383 um
      - 3 x 242 + 2 x 12 um channels + 2 x 8 um edges across, 2 x 146 + 80 +
@@ -929,9 +939,12 @@ replace them.
 The spine carries about 1,400 signals along its busiest cut, west of the
 centre tiles: the shared feed bus (about 290), four tiles' line ports with
 their credits (about 740), and the ring, scan and control wires. It routes
-them on M4 and M6, which give 80 / 0.048 + 80 / 0.064 = 2,917 tracks over
-80 um. After about 14% for power straps and via stacks about 2,500 remain, so
-the cut is at 56%. A 60 um spine would be at 74%.
+them on M4 and M6, which give 1,642 and 1,231 tracks across the 78.8 um
+spine of the built die. On the top's grid the via stacks from the rails to
+each M5 strap pair close 555 of the M4 tracks, and the M6 straps 185 of the
+M6 tracks, so 1,087 + 1,046 = 2,133 remain and the cut is at 66%. The router
+takes 75% of each layer, which leaves this cut nine points below its limit.
+A 60 um spine would be at 86%.
 
 Spine timing
 ------------
@@ -968,12 +981,354 @@ keeps, because ``scan_en`` is held at 0. Their paths are false at the top,
 and a tile keeps a nominal 83 ps outside for them, so that its timing model
 still carries their arcs for the shift mode.
 
+The port band (section West end) turns each fabric port path into a short
+path at the pin and a register-to-register path into the spine, which has the
+whole cycle less the 25 ps of setup uncertainty, 808 ps. We estimate these
+paths at SS with the figures of the routed top of commit 0f76dc1: 76 ps from
+clock to output of an SDFHx1 (the median of its reported paths), 43 ps of
+setup, 35 ps for a mux or gate, 30 ps for each AO stage of the select chain,
+a buffer tree of 120 ps to about 600 loads (90 ps to 250, 60 ps to the 128
+gates of a grant copy), and 1.4 ps/um of buffered wire. All of these registers hang on the top's own
+balanced tree, so no skew term is added.
+
+.. list-table:: West end paths at SS (estimates)
+   :header-rows: 1
+   :widths: 40 14 24 10 12
+
+   * - Path
+     - Wire
+     - Cells and setup
+     - Total
+     - Slack
+   * - band read pointer to the stream input's head and skid registers
+     - 240 um, 336 ps
+     - 76 + 90 + 35 + 35 + 43 = 279 ps
+     - 615 ps
+     - 193 ps
+   * - band valid to the stream input's load enables (496 loads)
+     - 240 um, 336 ps
+     - 76 + 35 + 120 + 35 + 43 = 309 ps
+     - 645 ps
+     - 163 ps
+   * - stream input's ``ready_q`` to the band's pointers and ready
+     - 240 um, 336 ps
+     - 76 + 70 + 43 = 189 ps
+     - 525 ps
+     - 283 ps
+   * - dispatcher's ``stream_space`` to the band's space relay
+     - 330 um, 462 ps
+     - 76 + 43 = 119 ps
+     - 581 ps
+     - 227 ps
+   * - ``mbist_request`` to the band's ready
+     - 355 um, 497 ps
+     - 76 + 35 + 43 = 154 ps
+     - 651 ps
+     - 157 ps
+   * - grant copy through the assemblers' select chain to a band entry
+     - 150 um, 210 ps
+     - 76 + 60 + 6 x 30 + 35 + 43 = 394 ps
+     - 604 ps
+     - 204 ps
+   * - band space flag to the arbiter's grant, slot and full registers
+     - 130 um, 182 ps
+     - 76 + 100 + 43 = 219 ps
+     - 401 ps
+     - 407 ps
+   * - ``grant_valid`` to the band's write enables (608 loads)
+     - 10 um, 14 ps
+     - 76 + 70 + 120 + 35 + 43 = 344 ps
+     - 358 ps
+     - 450 ps
+
+The tightest are the stream paths into the stream front and the memory test
+request, which comes from the test control's register near the south edge.
+None of them needs more than one buffered wire and two gates. The line relays
+from the east tiles keep their two hops of about 275 um (504 ps).
+
+West end
+--------
+
+Every fabric port bit meets its first register in a port band at the west end
+of the spine, so that no port path crosses the spine. On the routed top of
+commit 0f76dc1 those registers stood a median 77 um (``l2_wr_data``) to
+320 um (``stream_in_data``) from their pins, and 1,377 port paths missed
+setup at SS by up to 130.3 ps (run record "West end at 0f76dc1"). The
+arrangement below replaces that. The RTL and the flow keep the measured
+arrangement until the change is made.
+
+.. list-table:: West end regions (x from the die's west edge, rows from y = 188.4 to 265.2 um)
+   :header-rows: 1
+   :widths: 16 12 48 12 12
+
+   * - Region
+     - x (um)
+     - Contents
+     - Cells
+     - Density
+   * - port band
+     - 1.1 to 37
+     - the registers below, the gates of tiles 0 and 3 beside their clock
+       pins, and the trunk's turn into the spine
+     - 1,130 um2
+     - 41%
+   * - assembler row
+     - 40 to 160
+     - six assemblers in blocks of 20 um, tiles 0, 3, 1, 4, 2 and 5 from
+       the west, the arbiter at the row's west end, and the line port
+       registers and feed copies of tiles 0 and 3 beside their pins
+     - 5,000 um2
+     - 54%
+   * - stream front
+     - 170 to 260
+     - the stream input (head and skid registers), the dispatcher's lookup
+       and decision stages, and the line relays of tiles 1 and 4
+     - 1,000 um2
+     - 15%
+
+The rest of the dispatcher, the table builder and the clock gates stay toward
+the centre as placed now. The band is an exclusive placement region, because
+cells drawn into it by their nets would take the rows that the port registers
+need beside their pins.
+
+Port band
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Group
+     - Registers
+     - Connections
+   * - stream entries
+     - 2 x 248
+     - one load mux on each data pin, one read mux toward the stream input
+   * - stream control
+     - 5
+     - two valid flags, write and read pointers, ``stream_in_ready``
+   * - space relay
+     - 32
+     - from the dispatcher's ``stream_space`` to ``stream_in_space``
+   * - L2 entries
+     - 2 x 608
+     - 512 data, 32 address and 64 strobe bits, one read mux on each pin
+   * - L2 control
+     - 5
+     - two valid flags, write and read pointers, space flag
+   * - reset synchronizer
+     - 3
+     - the band's own ``txc_reset_sync``
+   * - total
+     - 1,757
+     -
+
+Bits 247:240 of ``stream_in_data`` are zero by definition and end at their
+pins, so 892 of the 900 pins meet a register. The band's area follows from
+the registers:
+
+- 1,757 SDFHx1 at 0.3645 um2 give 640 um2,
+- 1,712 load muxes and 856 read muxes, AO22x1 at 0.131 um2, give 337 um2,
+- 15% more covers the enable and select trees, the clock leaves, hold and
+  repair, about 1,130 um2 in all,
+- the band's rows are 35.9 x 76.8 = 2,757 um2, so it stands at 41%. The
+  stream's 336 um2 fill its south 25.6 um to 37% and the L2's 787 um2 its
+  north 51.2 um to 43%.
+
+The spine keeps its cells at no more than half its area, which needs at least
+29 um of band. We take 36 um, which leaves room for the pin wires' runs and
+the trunk's turn. The farthest register then stands 36 um east of its pin and
+at most 10 um north or south of it, 46 um in all.
+
+Stream ready
+~~~~~~~~~~~~
+
+The band holds a two-entry FIFO of the 248 kept bits. ``stream_in_ready``
+comes straight from a register, ANDed only with the band's early reset. The
+register is high when fewer than two words will be held after the edge and
+``mbist_request`` is low, as the stream input's ready is now. The entry at the
+write pointer loads in every cycle with ready high, so ``stream_in_valid``
+reaches only the valid flags and the write pointer, and each data pin drives
+a single load mux. The FIFO's head goes to the stream input's head and skid
+registers in the stream front, and the stream input's registered ready pops
+it. The stream input itself does not change.
+
+- The port still takes one word a cycle, because two entries cover the
+  registered ready.
+- A word reaches the dispatcher one cycle later.
+- ``stream_in_space`` passes the band's relay and is one cycle older at the
+  pin. A tag can now have six words between the port and its credit count
+  (two in the band, two in the stream input, one each in the lookup and
+  decision stages) and one more sent on the older value, so the dispatcher
+  gives space at eight free FIFO words instead of five. The interface
+  specification's figure in its section Stream flow control changes with
+  the RTL.
+- With 12 FIFO words, space still shows while a lane holds four words or
+  fewer. At 32 bits a block that is 120 cycles of decoding, against a loop
+  of about 11 cycles from a credit pulse to the next word in the lane.
+- ``stream_in_ready`` falls in the second cycle after ``mbist_en`` rises, as
+  the interface specification requires, because the band takes the same
+  registered request as the stream input.
+
+L2 ready
+~~~~~~~~
+
+The band holds two line entries of 608 bits, written in turn and read in
+turn, with a valid flag each, a read pointer, a write pointer and a space
+flag. ``l2_wr_ready`` goes only to the read pointer, the two valid flags and
+the space flag, four registers beside its pin, and fans out no further. The
+space flag is high when an entry will be free after the edge. The merger's
+arbiter uses it where it now uses ``l2_wr_ready`` (the output load), and
+offers the granted line with ``grant_valid``. The band writes that line into
+the entry at the write pointer when its space flag is high. ``l2_wr_valid``
+is the valid flag at the read pointer, ANDed with the band's early reset, and
+the data, address and strobe pins take the two entries through 2:1 muxes that
+the read pointer selects.
+
+- A line is presented until it is taken and does not change meanwhile,
+  because an entry is written only while it is free.
+- The lines of one tile leave in order, because the entries are written and
+  read in turn.
+- One line a cycle still leaves while the L2 holds ready high. The entry
+  taken at one edge is written again at the next, and the other entry is
+  presented in between.
+- The time from grant to pin does not change. After a stall the arbiter
+  learns one cycle later that an entry is free, and the second entry covers
+  that cycle.
+- Each strobe bit is held eight times, once for each of its pins, so that
+  every pin has its own register. Synthesis must keep the copies, which it
+  would otherwise merge as equal registers.
+
+The band synchronizes the core reset itself, because its readies and valid
+must drop at stage 2 beside their pins, and the spine's synchronizer lies
+beyond the port budget. Its release may differ from the stream input's and
+the merger's by one cycle. No transfer is lost through that. The band's
+readies rise only after its own stage 3, a word it holds waits while the
+stream input is still in reset, and no line can reach it until a file has
+been loaded after the release.
+
+Routing into the west end
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port bit crosses into the spine once. The band sends 855 nets east: 250
+for the stream FIFO's head and handshake, 32 into the space relay, 554 for
+the merger's line and handshake, ``mbist_request``, the reset, the west
+tiles' gates and the clock. The spine offers 2,133 free tracks on M4 and M6
+across any cut (section Sizes). We count every crossing against these two
+layers and leave M2 to the cells, and the router takes 75% of each layer.
+The table compares the routed top of 0f76dc1, whose crossings also use M2,
+with the planned arrangement.
+
+.. list-table:: Nets crossing the spine at x
+   :header-rows: 1
+   :widths: 10 34 14 26 16
+
+   * - x (um)
+     - 0f76dc1 (M2, M4, M6)
+     - Share
+     - Planned
+     - Share
+   * - 37
+     - 963 (160, 407, 396)
+     - 45%
+     - 855
+     - 40%
+   * - 60
+     - 2,029 (655, 899, 633)
+     - 95%
+     - 1,025
+     - 48%
+   * - 100
+     - 2,563 (839, 1,088, 765)
+     - 120%
+     - 1,225
+     - 57%
+   * - 150
+     - 1,187 (314, 459, 417)
+     - 56%
+     - 1,404
+     - 66%
+   * - 250
+     - 1,454 (482, 494, 484)
+     - 68%
+     - 1,130
+     - 53%
+
+At x = 100 the plan counts the line select (552), the stream path (283),
+tile 1's beats on their way to its block (170), the west tiles' returns and
+feed copies (70) and about 150 wires inside the blocks at the cut. The drop
+against 0f76dc1 comes from two choices:
+
+- the line select runs as a chain of AND-OR stages through the six blocks
+  toward the band, so 552 wires cross between neighbouring blocks, where a
+  select tree in the middle of the row drew up to three times as many,
+- the blocks of the far tiles stand at the row's east end, so a tile's beats
+  cross only the blocks east of its own.
+
+The peak moves to x = 150, where the beats of tiles 1, 2 and 4 and part of
+tile 5's, half of the select chain and the stream path meet, at 66%. If
+synthesis rebuilds the chain as a balanced tree, the counts inside the row
+rise toward those of 0f76dc1, so the chain's order must survive into the
+netlist.
+
+Candidates
+~~~~~~~~~~
+
+We weighed three other ways of giving the port registers room.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 12 46
+
+   * - Candidate
+     - Pins
+     - Register to pin
+     - Binding figure
+   * - port band and assembler row (chosen)
+     - 900 on 76.8 um of the spine's edge, M4 and M6
+     - at most 46 um
+     - peak cut at 66% of the free M4 and M6 tracks (x = 150)
+   * - wider spine, more of the west edge
+     - 900 on up to 85.7 um
+     - at most 46 um
+     - the 2:1 outline with the plan's 12 um channels and 5.5 um north and
+       south edges caps the spine at 87.7 um, 11% more on every cut. With
+       the assemblers where 0f76dc1 placed them, x = 100 would still stand
+       at 108%
+   * - pins beside the west tiles, registers in the west channels
+     - up to 200 beside each of tiles 0 and 3, the rest on the spine
+     - under 10 um
+     - the channel's rows are 7.9 um wide, and its free vertical tracks (246
+       on M3, 164 on M5, 117 on M7) carry about 300 wires at the router's
+       75% once cells use M3. 200 bits a side fill 66% of that, and every
+       bit still turns into the spine's west end
+   * - pins beside the west tiles, brought to the spine on M7 over the
+       west tiles
+     - as above
+     - 20 to 60 um
+     - a tile's abstract blocks M1 to M6 over its whole area and M8 carries
+       power, so no wire reaches the M7 tracks over a tile from the edge.
+       The pin wires then share the channel's tracks as above, with the
+       register beyond the band
+
+We chose the port band with the assembler row. It is the only candidate that
+lowers the cuts at x = 60 to 100, where the port slices of the third back-end
+pass overflowed, and it keeps every register within 46 um of its pin without
+the west channels, the southern of which also carries the clock trunk. The
+wider spine stays in reserve, should the routed west end still overflow,
+because it takes 4.5 um from the north and south edges, and the south edge
+carries 711 ring, scan, test and clock pins.
+
 Pins
 ----
 
-- Fabric ports (``stream_in_*``, ``l2_wr_*``, 900 pins) on the west edge,
-  centred on the spine, on M2, M4 and M6. That is 300 per layer over 80 um,
-  one pin per 0.27 um.
+- Fabric ports (``stream_in_*``, ``l2_wr_*``, 900 pins) on the spine's west
+  edge between y = 188.4 and 265.2 um, on M4 and M6. The 290 stream pins take
+  the south 25.6 um and the 610 L2 pins the north 51.2 um, so that each
+  interface's registers stand together in the port band. A pin stands on a
+  track that the via stacks of the first M5 strap pair (x = 1.4 um) leave
+  free. The stream pins then use 290 of 693 free tracks (42%) and the L2 pins
+  610 of 1,386 (44%), about one pin per 0.18 um on each layer.
 - Ring, reset, scan, test and MBIST pins (about 440) on the south edge.
 - ``clk`` at the southwest corner.
 - All tile pins (550 at ``LANES`` = 4) on the tile's spine edge, on M3, M4
@@ -1067,6 +1422,63 @@ ideal clock at the corner pin they would be off by the whole insertion delay.
      - registered on both sides, until flat timing gives better figures
 
 Hold uncertainty is 10 ps.
+
+With the port band every port path stays within 46 um of its pin. The table
+estimates them with the figures of section Spine timing, against the
+measured worst slack of the routed top of 0f76dc1 (SS, on its SPEF).
+
+.. list-table:: Port paths at SS
+   :header-rows: 1
+   :widths: 36 10 30 12 12
+
+   * - Path
+     - Budget
+     - Planned estimate
+     - Slack
+     - 0f76dc1
+   * - ``stream_in_data`` to a band entry
+     - 433 ps
+     - 9 + 64 + 35 + 43 = 151 ps
+     - 282 ps
+     - -112.4 ps
+   * - ``stream_in_valid`` to the band's flags and pointer
+     - 433 ps
+     - 9 + 64 + 70 + 43 = 186 ps
+     - 247 ps
+     - -102.5 ps
+   * - band ready to ``stream_in_ready``
+     - 433 ps
+     - 76 + 35 + 64 = 175 ps
+     - 258 ps
+     - -8.6 ps
+   * - space relay to ``stream_in_space``
+     - 433 ps
+     - 76 + 64 = 140 ps
+     - 293 ps
+     - 58.0 ps
+   * - ``l2_wr_ready`` to the band's four registers
+     - 473 ps
+     - 9 + 64 + 70 + 43 = 186 ps
+     - 287 ps
+     - -130.3 ps
+   * - read pointer to ``l2_wr_data``, ``l2_wr_addr``, ``l2_wr_strb``
+     - 473 ps
+     - 76 + 120 + 35 + 64 = 295 ps
+     - 178 ps
+     - 14.2 ps
+   * - valid flag to ``l2_wr_valid``
+     - 473 ps
+     - 76 + 35 + 35 + 64 = 210 ps
+     - 263 ps
+     - 75.5 ps
+
+The 64 ps are 46 um of wire at 1.4 ps/um, and 9 ps is the input pin's own
+delay. These slacks hold only if the band's registers are clocked at the mean
+arrival that the budgets count from. At 0f76dc1 the stream input's registers
+were clocked 77 ps before it (540.0 against 617.3 ps), which the input paths
+lost. A band clocked late would need hold buffers on its inputs instead,
+because their minimum external delay is 0, so the tree stage balances the
+band with the top's other registers.
 
 Status
 ======
