@@ -760,6 +760,14 @@ to leave room for ECO flops, so a tile chain holds about 484 and a top chain
 about 540. The shift phase counters of the test control stay out of the
 chains, because they must count while the chains shift.
 
+The port band (section West end) adds 1,149 scan flops to the top: the 496
+stream entries, the 32 registers of the space relay, the second 608-bit L2
+entry, 10 control registers and the 3 of its reset synchronizer. The top then
+holds about 23,800 (estimate), which on 42 chains would be 567 a chain, over
+the 560 we plan. With the band the top therefore takes 43 chains of about 554
+flops, ``scan_in`` and ``scan_out`` become 343 bits wide, and the south edge
+gains two pins. The interface specification's widths change with the RTL.
+
 Shift is staggered in four phases, because the tester supply and the package
 limit the peak shift current to 35% of the scan flops on one edge. A 2-bit
 counter steps every ``clk`` cycle and opens one group of clock gates per
@@ -868,9 +876,13 @@ We build our own trunk from the corner pin to the centre of the spine, with
 strong buffers on M6 and M7 under a double-width, double-spacing rule. The
 seven clock gates of the test control sit at its end, and a balanced tree
 branches from them to each tile's clock pin and to the top's registers.
-The east tiles' clock pins lie about 650 um from the corner in a straight line
-and about 830 um along the trunk, so most of their path is common with the
-other sinks. The top's registers are delayed to match the tiles' internal
+A tile's clock pin stands on its spine edge 13.5 um from its west corner, so
+on the built die the east tiles' clock pins (x = 621.3 um) lie 649 and 676 um
+from the corner in a straight line and about 830 um along the trunk, and most
+of their path is common with the other sinks. The gates of the west tiles
+also stand at the trunk's end, and their branches run back west along the
+spine to the clock pins at x = 23.4 um, so that every tile shares the trunk up
+to the centre. The top's registers are delayed to match the tiles' internal
 insertion. Our insertion and skew script reports the derated figures at SS
 and FF.
 
@@ -894,12 +906,12 @@ them, and the table builder and the clock gates at the spine's centre
 Sizes
 -----
 
-The first numbers come from the budgets below, and the trial synthesis will
-replace them.
+The figures are those of the build of commit 0f76dc1. The next build sizes
+the tile core for 63% once placed, and its figures are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 18 56
+   :widths: 22 22 56
 
    * - Item
      - Figure
@@ -908,43 +920,56 @@ replace them.
      - 12,640 um2
      - 4 maps of 16.72 x 84 um, 4 endpoint banks and 4 row buffers of
        16.72 x 42 um, 4 selector banks of 8.36 x 42 um
-   * - cells per tile
-     - 9,700 um2
-     - 17,000 SDFHx1 at 0.3645 um2 and 31,000 other cells at about
-       0.085 um2, plus 10% for the clock tree, hold and repair
    * - tile core
-     - 35,400 um2
-     - (12,640 + 9,700) / 0.63 at 63% utilization, cells and macros over
-       the core
+     - 286.8 x 175.2 um
+     - cells and macros at 62.5% once placed
    * - tile outline
-     - 242 x 146 um
-     - 126 um macro columns plus 20 um toward the pins give the height, the
-       area gives the width
+     - 289.0 x 177.4 um
+     - the core and 1.08 um of margin on each side. The next build gives
+       about 287.2 x 175.8 um at 63% (estimate)
+   * - channels
+     - 10 um
+     - between the tiles and along all four die edges. The north one is
+       10.2 um after rounding to whole rows
    * - spine
-     - 80 um
-     - set by routing (below), not by the top's 5,800 um2 of cells
+     - 78.8 um
+     - half the die's width less two tile heights and two channels, 453.4 -
+       354.8 - 20 = 78.7 um, rounded up to whole rows. The wider spine
+       (below) makes it about 88.2 um on the next build (estimate)
+   * - die
+     - 906.9 x 453.9 um
+     - 3 x 288.96 + 4 x 10 um across, 2 x 177.4 + 78.8 + 2 x 10 = 453.6 um
+       up, each rounded up to the site or row grid, 2:1 within 0.1%. The
+       next build gives about 901.5 x 450.8 um (estimate)
    * - port band
      - 36 x 76.8 um
-     - 1,130 um2 of port registers at 41%, every register within 46 um of
-       its pin (section West end)
+     - 1,130 um2 of port registers at 41% beside the pin window, every
+       register within 46 um of its pin (section West end)
    * - assembler row
-     - 120 x 76.8 um
+     - 120 um x the spine's rows
      - six assemblers of about 760 um2, the arbiter and the west tiles'
-       port and feed registers, about 5,000 um2 at 54%
-   * - die
-     - 766 x 383 um
-     - 3 x 242 + 2 x 12 um channels + 2 x 8 um edges across, 2 x 146 + 80 +
-       2 x 5.5 um edges up
+       port and feed registers, about 5,000 um2. That is 48% of the 86.2 um of
+       rows of the wider spine, and would be 54% of the built spine's
+       76.8 um, over the half-area rule below
 
-The spine carries about 1,400 signals along its busiest cut, west of the
-centre tiles: the shared feed bus (about 290), four tiles' line ports with
-their credits (about 740), and the ring, scan and control wires. It routes
-them on M4 and M6, which give 1,642 and 1,231 tracks across the 78.8 um
-spine of the built die. On the top's grid the via stacks from the rails to
-each M5 strap pair close 555 of the M4 tracks, and the M6 straps 185 of the
-M6 tracks, so 1,087 + 1,046 = 2,133 remain and the cut is at 66%. The router
-takes 75% of each layer, which leaves this cut nine points below its limit.
-A 60 um spine would be at 86%.
+The spine's height is set by the outline and by routing, not by the top's
+cells, which must only stay within half its area. Its busiest cut lies at the
+west end at x = 150 um, where about 1,642 wires cross (section West end).
+Further east, west of the centre tiles, it carries about 1,400: the shared
+feed bus (about 290), four tiles' line ports with their credits (about 740),
+and the ring, scan and control wires. All of them route on M4 and M6, which
+give 1,642 and 1,231 tracks across the 78.8 um spine of the built die. On
+the top's grid the via stacks from the rails to each M5 strap pair close 555
+of the M4 tracks, and the M6 straps 185 of the M6 tracks, so 1,087 + 1,046 =
+2,133 remain. The router takes 75% of each layer. The cut west of the centre
+tiles stands at 66% of the 2,133 tracks, but x = 150 stands at 77%, over the
+limit.
+
+We therefore take the wider spine. The north and south channels go to
+5.5 um, and the 2:1 outline then leaves 87.7 um for the spine on the built
+die and about 88.2 um on the next build, with about 2,370 free tracks (11%
+more). The cut at x = 150 then stands at 69% and the one west of the centre
+tiles at 59%. A 60 um spine would put the latter alone at 86%.
 
 Spine timing
 ------------
@@ -988,63 +1013,83 @@ paths at SS with the figures of the routed top of commit 0f76dc1: 76 ps from
 clock to output of an SDFHx1 (the median of its reported paths), 43 ps of
 setup, 35 ps for a mux or gate, 30 ps for each AO stage of the select chain,
 a buffer tree of 120 ps to about 600 loads (90 ps to 250, 60 ps to the 128
-gates of a grant copy), and 1.4 ps/um of buffered wire. All of these registers hang on the top's own
-balanced tree, so no skew term is added.
+gates of a grant copy), and 1.4 ps/um of buffered wire.
+
+Each path is taken at the largest Manhattan distance between its two regions
+and derated as sign-off times it. The estimate takes the 5% late derate as a
+whole, and the clock adds 21 ps, because the band and the regions east of it
+hang on separate branches of the top's tree below the trunk's end, each with
+about 210 ps of its own (the top's registers are delayed to match a tile's
+insertion), and 5% early on one and 5% late on the other come to 0.1 x
+210 ps.
 
 .. list-table:: West end paths at SS (estimates)
    :header-rows: 1
-   :widths: 40 14 24 10 12
+   :widths: 36 14 24 14 12
 
    * - Path
      - Wire
      - Cells and setup
-     - Total
+     - Derated, with clock
      - Slack
    * - band read pointer to the stream input's head and skid registers
-     - 240 um, 336 ps
+     - 220 um, 308 ps
      - 76 + 90 + 35 + 35 + 43 = 279 ps
-     - 615 ps
-     - 193 ps
+     - 637 ps
+     - 171 ps
    * - band valid to the stream input's load enables (496 loads)
-     - 240 um, 336 ps
+     - 220 um, 308 ps
      - 76 + 35 + 120 + 35 + 43 = 309 ps
-     - 645 ps
-     - 163 ps
+     - 669 ps
+     - 139 ps
    * - stream input's ``ready_q`` to the band's pointers and ready
-     - 240 um, 336 ps
+     - 220 um, 308 ps
      - 76 + 70 + 43 = 189 ps
-     - 525 ps
-     - 283 ps
+     - 543 ps
+     - 265 ps
    * - dispatcher's ``stream_space`` to the band's space relay
      - 330 um, 462 ps
      - 76 + 43 = 119 ps
-     - 581 ps
-     - 227 ps
+     - 631 ps
+     - 177 ps
    * - ``mbist_request`` to the band's ready
      - 355 um, 497 ps
      - 76 + 35 + 43 = 154 ps
-     - 651 ps
-     - 157 ps
+     - 705 ps
+     - 103 ps
    * - grant copy through the assemblers' select chain to a band entry
-     - 150 um, 210 ps
+     - 170 um, 238 ps
      - 76 + 60 + 6 x 30 + 35 + 43 = 394 ps
-     - 604 ps
-     - 204 ps
+     - 685 ps
+     - 123 ps
    * - band space flag to the arbiter's grant, slot and full registers
-     - 130 um, 182 ps
+     - 245 um, 343 ps
      - 76 + 100 + 43 = 219 ps
-     - 401 ps
-     - 407 ps
+     - 611 ps
+     - 197 ps
    * - ``grant_valid`` to the band's write enables (608 loads)
      - 10 um, 14 ps
      - 76 + 70 + 120 + 35 + 43 = 344 ps
-     - 358 ps
-     - 450 ps
+     - 397 ps
+     - 411 ps
 
-The tightest are the stream paths into the stream front and the memory test
-request, which comes from the test control's register near the south edge.
-None of them needs more than one buffered wire and two gates. The line relays
-from the east tiles keep their two hops of about 275 um (504 ps).
+The stream rows hold the band's read muxes at x = 1.1 to 37 um and the stream
+input's registers (head, skid and ``ready_q``) in their own region at x = 170
+to 195 um, so these paths span at most 194 um across and 25.6 um up. Left to
+the placer, the stream front's low density (13%) would let those registers
+spread up to 336 um from the band, and the valid path would then miss by about
+30 ps. The dispatcher's ``stream_space`` stood at most 261 um from its pins on
+0f76dc1, and the relay stands within 46 um of them, so 330 um covers it. The
+memory test request comes from the test control's register, which must stay
+within 355 um of the band. In the select chain each bit's stages keep within
+10 um of its row, and the chain runs from the far block's east edge at x = 160
+um to the band.
+
+The tightest are the stream valid into the stream front and the memory test
+request. None of them needs more than one buffered wire and two gates. The
+line relays from the east tiles make two hops from tile 2's line pins (x = 618
+to 688 um) to its assembler (x = 120 to 140 um), at most about 330 um each,
+which with their cells come to 631 ps derated and leave 177 ps.
 
 West end
 --------
@@ -1057,7 +1102,14 @@ setup at SS by up to 130.3 ps (run record "West end at 0f76dc1"). The
 arrangement below replaces that. The RTL and the flow keep the measured
 arrangement until the change is made.
 
-.. list-table:: West end regions (x from the die's west edge, rows from y = 188.4 to 265.2 um)
+Heights in the west end count from the spine's south edge, which lies at
+y = 187.4 um on the built die and at about 181.3 um on the next build with
+the wider spine. The pins and the port band take 1.0 to 77.8 um above it
+(y = 188.4 to 265.2 um on the built die), and the stream rows are the south
+25.6 um of that window. The assembler row and the stream front take all of
+the spine's rows.
+
+.. list-table:: West end regions (x from the die's west edge)
    :header-rows: 1
    :widths: 16 12 48 12 12
 
@@ -1068,28 +1120,32 @@ arrangement until the change is made.
      - Density
    * - port band
      - 1.1 to 37
-     - the registers below, the gates of tiles 0 and 3 beside their clock
-       pins, and the trunk's turn into the spine
+     - the registers below and the trunk's turn into the spine
      - 1,130 um2
      - 41%
    * - assembler row
      - 40 to 160
      - six assemblers in blocks of 20 um, tiles 0, 3, 1, 4, 2 and 5 from
        the west, the arbiter at the row's west end, and the line port
-       registers and feed copies of tiles 0 and 3 beside their pins
+       registers of tiles 0 and 3 beside their pins
      - 5,000 um2
-     - 54%
+     - 48%
    * - stream front
      - 170 to 260
-     - the stream input (head and skid registers), the dispatcher's lookup
-       and decision stages, and the line relays of tiles 1 and 4
+     - the stream input, whose registers stand in a region of their own at
+       x = 170 to 195 um in the stream rows, the dispatcher's lookup and
+       decision stages, and the line relays of tiles 1 and 4
      - 1,000 um2
-     - 15%
+     - 13%
 
-The rest of the dispatcher, the table builder and the clock gates stay toward
-the centre as placed now. The band is an exclusive placement region, because
-cells drawn into it by their nets would take the rows that the port registers
-need beside their pins.
+The feed copies and return registers of tiles 0 and 3 stand beside the
+tiles' feed pins, which lie at x = 90 to 190 um, so they share the assembler
+row and the stream front. The rest of the dispatcher, the table builder and
+all seven clock gates stay toward the centre as placed now. The band is an
+exclusive placement region, because cells drawn into it by their nets would
+take the rows that the port registers need beside their pins. The stream
+input's region is exclusive for the same reason, and holds its 496 head and
+skid registers, their load muxes and ``ready_q`` at about 44%.
 
 Port band
 ~~~~~~~~~
@@ -1103,7 +1159,8 @@ Port band
      - Connections
    * - stream entries
      - 2 x 248
-     - one load mux on each data pin, one read mux toward the stream input
+     - a load mux on each data pin in each entry, one read mux toward the
+       stream input
    * - stream control
      - 5
      - two valid flags, write and read pointers, ``stream_in_ready``
@@ -1129,8 +1186,9 @@ the registers:
 
 - 1,757 SDFHx1 at 0.3645 um2 give 640 um2,
 - 1,712 load muxes and 856 read muxes, AO22x1 at 0.131 um2, give 337 um2,
-- 15% more covers the enable and select trees, the clock leaves, hold and
-  repair, about 1,130 um2 in all,
+- 15% more covers the enable and select trees, the clock leaves, the hold
+  buffers of the 250 input bits (section Port timing) and repair, about
+  1,130 um2 in all,
 - the band's rows are 35.9 x 76.8 = 2,757 um2, so it stands at 41%. The
   stream's 336 um2 fill its south 25.6 um to 37% and the L2's 787 um2 its
   north 51.2 um to 43%.
@@ -1149,9 +1207,9 @@ register is high when fewer than two words will be held after the edge and
 ``mbist_request`` is low, as the stream input's ready is now. The entry at the
 write pointer loads in every cycle with ready high, so ``stream_in_valid``
 reaches only the valid flags and the write pointer, and each data pin drives
-a single load mux. The FIFO's head goes to the stream input's head and skid
-registers in the stream front, and the stream input's registered ready pops
-it. The stream input itself does not change.
+two load muxes, one in each entry. The FIFO's head goes to the stream input's
+head and skid registers in the stream front, and the stream input's
+registered ready pops it. The stream input itself does not change.
 
 - The port still takes one word a cycle, because two entries cover the
   registered ready.
@@ -1201,10 +1259,14 @@ the read pointer selects.
 
 The band synchronizes the core reset itself, because its readies and valid
 must drop at stage 2 beside their pins, and the spine's synchronizer lies
-beyond the port budget. Its release may differ from the stream input's and
-the merger's by one cycle. No transfer is lost through that. The band's
-readies rise only after its own stage 3, a word it holds waits while the
-stream input is still in reset, and no line can reach it until a file has
+beyond the port budget. The stream ready register and the L2 space flag reset
+to 0, not to the 1 of an empty FIFO, and stage 3 holds them there. Stage 2
+releases one cycle before stage 3, and a ready register at 1 would then show
+``stream_in_ready`` high in that cycle while the valid flags are still held,
+so the word taken would be lost. The band's release may differ from the stream
+input's and the merger's by one cycle. No transfer is lost through that. The
+band's readies rise only after its own stage 3, a word it holds waits while
+the stream input is still in reset, and no line can reach it until a file has
 been loaded after the release.
 
 Routing into the west end
@@ -1212,52 +1274,64 @@ Routing into the west end
 
 Each port bit crosses into the spine once. The band sends 855 nets east: 250
 for the stream FIFO's head and handshake, 32 into the space relay, 554 for
-the merger's line and handshake, ``mbist_request``, the reset, the west
-tiles' gates and the clock. The spine offers 2,133 free tracks on M4 and M6
-across any cut (section Sizes). We count every crossing against these two
-layers and leave M2 to the cells, and the router takes 75% of each layer.
-The table compares the routed top of 0f76dc1, whose crossings also use M2,
-with the planned arrangement.
+the merger's line and handshake, ``mbist_request``, the reset and the clock.
+We count every crossing against the free M4 and M6 tracks of section Sizes,
+2,133 on the built spine and about 2,370 on the wider one, and leave M2 to
+the cells. The router takes 75% of each layer. The table compares the routed
+top of 0f76dc1, whose crossings also use M2, with the planned arrangement.
 
 .. list-table:: Nets crossing the spine at x
    :header-rows: 1
-   :widths: 10 34 14 26 16
+   :widths: 10 30 10 14 18 18
 
    * - x (um)
      - 0f76dc1 (M2, M4, M6)
      - Share
      - Planned
-     - Share
+     - Share, built spine
+     - Share, wider spine
    * - 37
      - 963 (160, 407, 396)
      - 45%
      - 855
      - 40%
+     - 36%
    * - 60
      - 2,029 (655, 899, 633)
      - 95%
      - 1,025
      - 48%
+     - 43%
    * - 100
      - 2,563 (839, 1,088, 765)
      - 120%
-     - 1,225
-     - 57%
+     - 1,463
+     - 69%
+     - 62%
    * - 150
      - 1,187 (314, 459, 417)
      - 56%
-     - 1,404
-     - 66%
+     - 1,642
+     - 77%
+     - 69%
    * - 250
      - 1,454 (482, 494, 484)
      - 68%
-     - 1,130
-     - 53%
+     - 1,148
+     - 54%
+     - 48%
 
-At x = 100 the plan counts the line select (552), the stream path (283),
-tile 1's beats on their way to its block (170), the west tiles' returns and
-feed copies (70) and about 150 wires inside the blocks at the cut. The drop
-against 0f76dc1 comes from two choices:
+Tiles block M1 to M6 and the channels run north and south, so the feed bus
+of tiles 0 and 3 (about 290 wires) and their returns (18) run along the spine
+between the dispatcher, east of x = 170 um, and the tiles' feed pins at x =
+90 to 190 um. Part of the bus ends before x = 100, but the pin placer orders
+those pins freely, so we count the whole bus and its returns at x = 100 and
+at x = 150. The returns also cross x = 250.
+
+At x = 100 we count the line select (552), the stream path (283), tile 1's
+beats on their way to its block (170), the west tiles' feed bus and returns
+(308) and about 150 wires inside the blocks at the cut. The drop against
+0f76dc1 comes from two choices:
 
 - the line select runs as a chain of AND-OR stages through the six blocks
   toward the band, so 552 wires cross between neighbouring blocks, where a
@@ -1265,11 +1339,17 @@ against 0f76dc1 comes from two choices:
 - the blocks of the far tiles stand at the row's east end, so a tile's beats
   cross only the blocks east of its own.
 
-The peak moves to x = 150, where the beats of tiles 1, 2 and 4 and part of
-tile 5's, half of the select chain and the stream path meet, at 66%. If
-synthesis rebuilds the chain as a balanced tree, the counts inside the row
-rise toward those of 0f76dc1, so the chain's order must survive into the
-netlist.
+The peak moves to x = 150, where the beats of tiles 1, 2 and 4 (510) and
+part of tile 5's (about 85), half of the select chain (276), the stream path
+(283), about 150 wires inside the blocks and about 30 others meet the west
+tiles' feed bus and returns. At 1,642 wires the cut stands at 77% of the
+built spine's tracks, over the router's limit, and at 69% on the wider
+spine. Moving the dispatcher's send register and the west column's relay
+west of the assembler row would not lower it, because the bus would then
+cross the west end twice, once westward to the send register and again
+eastward to the other columns' relays. If synthesis rebuilds the select
+chain as a balanced tree, the counts inside the row rise toward those of
+0f76dc1, so the chain's order must survive into the netlist.
 
 Candidates
 ~~~~~~~~~~
@@ -1284,24 +1364,27 @@ We weighed three other ways of giving the port registers room.
      - Pins
      - Register to pin
      - Binding figure
-   * - port band and assembler row (chosen)
+   * - port band and assembler row on the wider spine (chosen)
      - 900 on 76.8 um of the spine's edge, M4 and M6
      - at most 46 um
-     - peak cut at 66% of the free M4 and M6 tracks (x = 150)
-   * - wider spine, more of the west edge
+     - peak cut at 69% of the free M4 and M6 tracks (x = 150), 77% on the
+       built spine
+   * - wider spine alone, more of the west edge
      - 900 on up to 85.7 um
      - at most 46 um
-     - the 2:1 outline with the plan's 12 um channels and 5.5 um north and
-       south edges caps the spine at 87.7 um, 11% more on every cut. With
-       the assemblers where 0f76dc1 placed them, x = 100 would still stand
-       at 108%
+     - the 2:1 outline with 10 um channels between the tiles and 5.5 um
+       north and south channels caps the spine at 87.7 um on the built die,
+       11% more on every cut. With the assemblers where 0f76dc1 placed
+       them, x = 100 would still stand at 108%
    * - pins beside the west tiles, registers in the west channels
      - up to 200 beside each of tiles 0 and 3, the rest on the spine
      - under 10 um
-     - the channel's rows are 7.9 um wide, and its free vertical tracks (246
-       on M3, 164 on M5, 117 on M7) carry about 300 wires at the router's
-       75% once cells use M3. 200 bits a side fill 66% of that, and every
-       bit still turns into the spine's west end
+     - the channel spans 8.86 um between the core's edge and tile 0 (x =
+       1.08 to 9.94 um), and its rows 7.9 um of that. Its free vertical
+       tracks over the whole span (246 on M3, 164 on M5, 117 on M7) carry
+       about 300 wires at the router's 75% once cells use M3. 200 bits a
+       side fill 66% of that, and every bit still turns into the spine's
+       west end
    * - pins beside the west tiles, brought to the spine on M7 over the
        west tiles
      - as above
@@ -1311,25 +1394,30 @@ We weighed three other ways of giving the port registers room.
        The pin wires then share the channel's tracks as above, with the
        register beyond the band
 
-We chose the port band with the assembler row. It is the only candidate that
-lowers the cuts at x = 60 to 100, where the port slices of the third back-end
-pass overflowed, and it keeps every register within 46 um of its pin without
-the west channels, the southern of which also carries the clock trunk. The
-wider spine stays in reserve, should the routed west end still overflow,
-because it takes 4.5 um from the north and south edges, and the south edge
-carries 711 ring, scan, test and clock pins.
+We chose the port band with the assembler row, on the wider spine. It is the
+only candidate that lowers the cuts at x = 60 to 100, where the port slices
+of the third back-end pass overflowed, and it keeps every register within
+46 um of its pin without the west channels, the southern of which also
+carries the clock trunk. The wider spine takes 4.5 um from the north and
+south channels, and the south channel carries the wires of the 712 pins on
+the south edge, so it is checked for congestion together with the west end.
+Should the west end still overflow, the tile's feed and return pins can move
+east along its spine edge, so that the west tiles' feed bus ends short of
+x = 150.
 
 Pins
 ----
 
 - Fabric ports (``stream_in_*``, ``l2_wr_*``, 900 pins) on the spine's west
-  edge between y = 188.4 and 265.2 um, on M4 and M6. The 290 stream pins take
+  edge from 1.0 to 77.8 um above its south edge (y = 188.4 to 265.2 um on
+  the built die), on M4 and M6. The 290 stream pins take
   the south 25.6 um and the 610 L2 pins the north 51.2 um, so that each
   interface's registers stand together in the port band. A pin stands on a
   track that the via stacks of the first M5 strap pair (x = 1.4 um) leave
   free. The stream pins then use 290 of 693 free tracks (42%) and the L2 pins
   610 of 1,386 (44%), about one pin per 0.18 um on each layer.
-- Ring, reset, scan, test and MBIST pins (about 440) on the south edge.
+- Ring, reset, scan, test and MBIST pins and ``ring_clk`` on the south edge,
+  710 of them, and 712 once the top has 43 chains.
 - ``clk`` at the southwest corner.
 - All tile pins (550 at ``LANES`` = 4) on the tile's spine edge, on M3, M4
   and M5.
@@ -1425,60 +1513,80 @@ Hold uncertainty is 10 ps.
 
 With the port band every port path stays within 46 um of its pin. The table
 estimates them with the figures of section Spine timing, against the
-measured worst slack of the routed top of 0f76dc1 (SS, on its SPEF).
+measured worst slack of the routed top of 0f76dc1 (SS, on its SPEF). Each
+input bit carries one hold buffer (below), 43 ps at SS like the BUFx4 on the
+worst stream path of 0f76dc1. Each estimate takes the 5% late derate as a
+whole, and the clock adds 30 ps, 5% of the 590 ps insertion at the band's
+registers, which the budgets leave out.
 
 .. list-table:: Port paths at SS
    :header-rows: 1
-   :widths: 36 10 30 12 12
+   :widths: 30 9 27 10 10 14
 
    * - Path
      - Budget
      - Planned estimate
+     - Derated, with clock
      - Slack
      - 0f76dc1
    * - ``stream_in_data`` to a band entry
      - 433 ps
-     - 9 + 64 + 35 + 43 = 151 ps
-     - 282 ps
+     - 9 + 43 + 64 + 35 + 43 = 194 ps
+     - 234 ps
+     - 199 ps
      - -112.4 ps
    * - ``stream_in_valid`` to the band's flags and pointer
      - 433 ps
-     - 9 + 64 + 70 + 43 = 186 ps
-     - 247 ps
+     - 9 + 43 + 64 + 70 + 43 = 229 ps
+     - 270 ps
+     - 163 ps
      - -102.5 ps
    * - band ready to ``stream_in_ready``
      - 433 ps
      - 76 + 35 + 64 = 175 ps
-     - 258 ps
+     - 214 ps
+     - 219 ps
      - -8.6 ps
    * - space relay to ``stream_in_space``
      - 433 ps
      - 76 + 64 = 140 ps
-     - 293 ps
+     - 177 ps
+     - 256 ps
      - 58.0 ps
    * - ``l2_wr_ready`` to the band's four registers
      - 473 ps
-     - 9 + 64 + 70 + 43 = 186 ps
-     - 287 ps
+     - 9 + 43 + 64 + 70 + 43 = 229 ps
+     - 270 ps
+     - 203 ps
      - -130.3 ps
    * - read pointer to ``l2_wr_data``, ``l2_wr_addr``, ``l2_wr_strb``
      - 473 ps
      - 76 + 120 + 35 + 64 = 295 ps
-     - 178 ps
+     - 340 ps
+     - 133 ps
      - 14.2 ps
    * - valid flag to ``l2_wr_valid``
      - 473 ps
      - 76 + 35 + 35 + 64 = 210 ps
-     - 263 ps
+     - 251 ps
+     - 222 ps
      - 75.5 ps
 
 The 64 ps are 46 um of wire at 1.4 ps/um, and 9 ps is the input pin's own
 delay. These slacks hold only if the band's registers are clocked at the mean
-arrival that the budgets count from. At 0f76dc1 the stream input's registers
-were clocked 77 ps before it (540.0 against 617.3 ps), which the input paths
-lost. A band clocked late would need hold buffers on its inputs instead,
-because their minimum external delay is 0, so the tree stage balances the
-band with the top's other registers.
+arrival that the budgets count from, so the tree stage balances the band with
+the top's other registers. At 0f76dc1 the stream input's registers were
+clocked 77 ps before it (540.0 against 617.3 ps), which the input paths lost.
+
+Hold buffers go on all 250 input bits of the band (248 data bits,
+``stream_in_valid`` and ``l2_wr_ready``), also with the band clocked exactly
+at the mean arrival. Their minimum external delay is 0. At FF the shortest
+of them, into the four ``l2_wr_ready`` registers and the stream flags a few
+micrometres from their pins, take about 15 to 20 ps through the pin and one
+gate. That is less than the 10 ps of hold uncertainty, the flop's hold time
+and the 5% derate of the FF insertion (about 15 ps) together. The buffers fit in the band's 15%
+allowance and add far less than the 7% of cell area allowed for hold
+buffers.
 
 Status
 ======
