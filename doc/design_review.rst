@@ -8,6 +8,10 @@ worked through the plan, and the plan and the specification now carry its fix.
 R1 to R12 come from that review, and R13 to R18 from a second reading of the
 plan done the same way. A serious finding breaks a requirement or hangs or
 corrupts the output, and a moderate one costs margin or throughput only.
+R19 to R26 come from a reading of the revised west end, done the same way,
+which graded its findings medium (a stated limit lost) and low. The west end
+is not built yet, so their fixes stand in the plan and the runs that cover
+them are planned.
 
 .. list-table::
    :header-rows: 1
@@ -209,17 +213,115 @@ corrupts the output, and a moderate one costs margin or throughput only.
        source that sends a tag's words only while its space bit is high never
        blocks the stream on a FIFO.
      - bench run ``rates``, a long flat run beside unequal rates
+   * - R19
+     - The feed bus of tiles 0 and 3 (about 290 wires) and their returns run
+       along the spine from the dispatcher, east of x = 170 um, to copies at
+       the west end, but the cuts at x = 100 and 150 left them out. With
+       them x = 100 holds 1,463 wires (69% of the 2,133 free tracks) and
+       x = 150 holds 1,642 (77%), over the router's 75%.
+     - medium, the west end would overflow again
+     - Every cut recounted with the bus and the returns. The wider spine is
+       taken (north and south channels at 5.5 um, about 2,370 free tracks),
+       which puts x = 150 at 69%. Moving the send register and the west
+       relay west would make the bus cross the west end twice.
+     - congestion map of the routed top at x = 100 and 150 um, at most 75%
+       of the free M4 and M6 tracks, and of the 5.5 um south channel
+       (planned)
+   * - R20
+     - The stream front's registers may stand anywhere in x = 170 to 260 um
+       at 15% density, up to 336 um (470 ps) from the band's read muxes, not
+       240 um. Band valid to the load enables then leaves 29 ps, and the 5%
+       data derate and the clock OCV between the two branches make it
+       about -30 ps.
+     - medium, setup fails at SS
+     - The stream input's registers are held in a region of their own at
+       x = 170 to 195 um in the stream rows (at most 220 um). Every west-end
+       path is re-derived with 5% derate and 21 ps of clock OCV, worst
+       slack 103 ps.
+     - flat timing of the band's paths at SS with derates and propagated
+       clocks, no negative slack, and the stream input's registers found
+       inside their region in the placed top (planned)
+   * - R21
+     - Sizes gave a 766 x 383 um die with an 80 um spine (y = 151.5 to
+       231.5 um), while the pins and regions used y = 188.4 to 265.2 um. The
+       top 33.7 um of the pin window would lie on tile 3, and the clock,
+       line relay and test request lengths could not be checked.
+     - medium, the plan's geometry disagreed with itself
+     - Sizes gives the built die of 0f76dc1 (tile 289.0 x 177.4 um, die
+       906.9 x 453.9 um, spine 78.8 um, 10 um channels) and the next
+       build's estimates (287.2 x 175.8 um, 901.5 x 450.8 um). West-end
+       heights count from the spine's south edge, and the clock pin, line
+       relay and test request lengths are given on that die.
+     - the next build's floorplan: die, spine and pin window edges against
+       section Sizes, every fabric pin within the spine's edge (planned)
+   * - R22
+     - Clocking put all seven clock gates at the trunk's end, the West end
+       the gates of tiles 0 and 3 beside their clock pins. Fed at the
+       trunk's turn, those tiles share only 85 to 95 ps with the east tiles,
+       against 140 ps, and their OCV term grows to about 50 ps against 45.
+     - low, the skew reserve falls from 10 to 5 ps under one reading
+     - All seven gates stand at the trunk's end. The west tiles' branches run
+       back west to their clock pins, so every tile shares the trunk up to
+       the centre.
+     - insertion and skew script (``make check-insertion``) on the next
+       build, at least 140 ps common to any two tile pins and derated skew
+       within 120 ps (planned)
+   * - R23
+     - The band adds 1,149 scan flops, so the top holds about 23,800, which
+       on 42 chains is 567 a chain, over the 560 planned for ECO room.
+     - low, the ECO margin is gone, the 600 limit still holds
+     - The top takes 43 chains of about 554 flops, ``scan_in`` and
+       ``scan_out`` become 343 bits wide and the south edge gains two pins.
+     - chain report of the stitched top, at most 560 flops a chain, and the
+       scan shift check through all 343 chains (planned)
+   * - R24
+     - The band's input paths at FF (about 15 to 20 ps into the
+       ``l2_wr_ready`` and stream flag registers) are shorter than the 10 ps
+       of hold uncertainty, the hold time and the 5% derate on the FF
+       insertion together, even with the band clocked at the mean arrival.
+       The port budgets also left out about 30 ps of clock derate.
+     - low, hold fails at FF on every input
+     - Hold buffers are planned on all 250 input bits, inside the band's 15%
+       allowance. The port paths are re-derived with one hold buffer, 5%
+       derate and 30 ps of clock derate, worst slack 133 ps.
+     - timing of the routed top at FF on the 250 band inputs, no hold
+       violation, and hold buffer area under 7% of cell area (planned)
+   * - R25
+     - ``stream_in_ready`` is the band's ready register ANDed with stage 2.
+       If that register resets to the empty FIFO's 1, the port shows ready
+       in the cycle after stage 2 releases, while stage 3 still holds the
+       valid flags, and a word taken then is lost.
+     - low, one word lost as a core reset releases
+     - The ready register and the L2 space flag reset to 0, and stage 3
+       holds them there.
+     - planned case of bench run ``reset_core``: a word sent in the first
+       cycle after the core reset's stage 2 releases is not accepted, and
+       the first word accepted later is decoded
+   * - R26
+     - Smaller figures: about 440 south-edge pins against 684 scan pins
+       alone, the assembler row at 54% against the rule that spine cells
+       fill at most half their area, 246 M3 tracks quoted for a 7.9 um
+       channel (at most 219), and each stream data pin said to drive one
+       load mux instead of two.
+     - low, figures only
+     - 710 south-edge pins (712 with 43 chains). The row stands at 48% on
+       the wider spine's rows. The 246 tracks span the channel's full
+       8.86 um, of which the rows take 7.9 um. Each data pin drives one load
+       mux in each entry.
+     - pin count of the next build's floorplan and the assembler row's
+       placed density (planned)
 
 Status
 ======
 
-Every bench run named above passes on the complete RTL. Both levels are placed,
-and the tile meets placed timing in every mode. These checks are still
-planned or open:
+Every bench run named above passes on the complete RTL, except the planned
+case of R25. Both levels are placed, and the tile meets placed timing in
+every mode. These checks are still planned or open:
 
 - the insertion and skew script on the levels with their clock trees, which
   now stand but miss the budgets of R8,
 - the congestion map of the top's global route,
-- the sign-off timing, port budget and crossing checks on the routed levels.
+- the sign-off timing, port budget and crossing checks on the routed levels,
+- every check named for R19 to R26, which waits for the west end.
 
 Open misses stand in ``signoff/pending`` with their figures.
