@@ -760,6 +760,14 @@ to leave room for ECO flops, so a tile chain holds about 484 and a top chain
 about 540. The shift phase counters of the test control stay out of the
 chains, because they must count while the chains shift.
 
+The port band (section West end) adds 1,149 scan flops to the top: the 496
+stream entries, the 32 registers of the space relay, the second 608-bit L2
+entry, 10 control registers and the 3 of its reset synchronizer. The top then
+holds about 23,800 (estimate), which on 42 chains would be 567 a chain, over
+the 560 we plan. With the band the top therefore takes 43 chains of about 554
+flops, ``scan_in`` and ``scan_out`` become 343 bits wide, and the south edge
+gains two pins. The interface specification's widths change with the RTL.
+
 Shift is staggered in four phases, because the tester supply and the package
 limit the peak shift current to 35% of the scan flops on one edge. A 2-bit
 counter steps every ``clk`` cycle and opens one group of clock gates per
@@ -868,9 +876,13 @@ We build our own trunk from the corner pin to the centre of the spine, with
 strong buffers on M6 and M7 under a double-width, double-spacing rule. The
 seven clock gates of the test control sit at its end, and a balanced tree
 branches from them to each tile's clock pin and to the top's registers.
-The east tiles' clock pins lie about 650 um from the corner in a straight line
-and about 830 um along the trunk, so most of their path is common with the
-other sinks. The top's registers are delayed to match the tiles' internal
+A tile's clock pin stands on its spine edge 13.5 um from its west corner, so
+on the built die the east tiles' clock pins (x = 621.3 um) lie 649 and 676 um
+from the corner in a straight line and about 830 um along the trunk, and most
+of their path is common with the other sinks. The gates of the west tiles
+also stand at the trunk's end, and their branches run back west along the
+spine to the clock pins at x = 23.4 um, so that every tile shares the trunk up
+to the centre. The top's registers are delayed to match the tiles' internal
 insertion. Our insertion and skew script reports the derated figures at SS
 and FF.
 
@@ -885,19 +897,21 @@ The outline is 2:1 with the tiles in two rows of three about a horizontal
 spine. Tiles 0, 1 and 2 form the south row from west to east, and tiles 3, 4
 and 5 the north row, mirrored about the x axis (MX) so that the pins of all tiles
 face the spine. The ring then zigzags west to east through the columns, and
-each shift phase is one column. The dispatcher and the merger sit at the
-spine's west end next to their ports, and the table builder and the clock
-gates at its centre.
+each shift phase is one column. A port band at the spine's west end holds
+the first register of every fabric port bit. The merger's assemblers stand in
+a row east of it, the stream input and the front of the dispatcher east of
+them, and the table builder and the clock gates at the spine's centre
+(section West end).
 
 Sizes
 -----
 
-The first numbers come from the budgets below, and the trial synthesis will
-replace them.
+The figures are those of the build of commit 0f76dc1. The next build sizes
+the tile core for 63% once placed, and its figures are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 18 56
+   :widths: 22 22 56
 
    * - Item
      - Figure
@@ -906,32 +920,56 @@ replace them.
      - 12,640 um2
      - 4 maps of 16.72 x 84 um, 4 endpoint banks and 4 row buffers of
        16.72 x 42 um, 4 selector banks of 8.36 x 42 um
-   * - cells per tile
-     - 9,700 um2
-     - 17,000 SDFHx1 at 0.3645 um2 and 31,000 other cells at about
-       0.085 um2, plus 10% for the clock tree, hold and repair
    * - tile core
-     - 35,400 um2
-     - (12,640 + 9,700) / 0.63 at 63% utilization, cells and macros over
-       the core
+     - 286.8 x 175.2 um
+     - cells and macros at 62.5% once placed
    * - tile outline
-     - 242 x 146 um
-     - 126 um macro columns plus 20 um toward the pins give the height, the
-       area gives the width
+     - 289.0 x 177.4 um
+     - the core and 1.08 um of margin on each side. The next build gives
+       about 287.2 x 175.8 um at 63% (estimate)
+   * - channels
+     - 10 um
+     - between the tiles and along all four die edges. The north one is
+       10.2 um after rounding to whole rows
    * - spine
-     - 80 um
-     - set by routing (below), not by the top's 5,800 um2 of cells
+     - 78.8 um
+     - half the die's width less two tile heights and two channels, 453.4 -
+       354.8 - 20 = 78.7 um, rounded up to whole rows. The wider spine
+       (below) makes it about 88.2 um on the next build (estimate)
    * - die
-     - 766 x 383 um
-     - 3 x 242 + 2 x 12 um channels + 2 x 8 um edges across, 2 x 146 + 80 +
-       2 x 5.5 um edges up
+     - 906.9 x 453.9 um
+     - 3 x 288.96 + 4 x 10 um across, 2 x 177.4 + 78.8 + 2 x 10 = 453.6 um
+       up, each rounded up to the site or row grid, 2:1 within 0.1%. The
+       next build gives about 901.5 x 450.8 um (estimate)
+   * - port band
+     - 36 x 76.8 um
+     - 1,130 um2 of port registers at 41% beside the pin window, every
+       register within 46 um of its pin (section West end)
+   * - assembler row
+     - 120 um x the spine's rows
+     - six assemblers of about 760 um2, the arbiter and the west tiles'
+       port and feed registers, about 5,000 um2. That is 48% of the 86.2 um of
+       rows of the wider spine, and would be 54% of the built spine's
+       76.8 um, over the half-area rule below
 
-The spine carries about 1,400 signals along its busiest cut, west of the
-centre tiles: the shared feed bus (about 290), four tiles' line ports with
-their credits (about 740), and the ring, scan and control wires. It routes
-them on M4 and M6, which give 80 / 0.048 + 80 / 0.064 = 2,917 tracks over
-80 um. After about 14% for power straps and via stacks about 2,500 remain, so
-the cut is at 56%. A 60 um spine would be at 74%.
+The spine's height is set by the outline and by routing, not by the top's
+cells, which must only stay within half its area. Its busiest cut lies at the
+west end at x = 150 um, where about 1,642 wires cross (section West end).
+Further east, west of the centre tiles, it carries about 1,400: the shared
+feed bus (about 290), four tiles' line ports with their credits (about 740),
+and the ring, scan and control wires. All of them route on M4 and M6, which
+give 1,642 and 1,231 tracks across the 78.8 um spine of the built die. On
+the top's grid the via stacks from the rails to each M5 strap pair close 555
+of the M4 tracks, and the M6 straps 185 of the M6 tracks, so 1,087 + 1,046 =
+2,133 remain. The router takes 75% of each layer. The cut west of the centre
+tiles stands at 66% of the 2,133 tracks, but x = 150 stands at 77%, over the
+limit.
+
+We therefore take the wider spine. The north and south channels go to
+5.5 um, and the 2:1 outline then leaves 87.7 um for the spine on the built
+die and about 88.2 um on the next build, with about 2,370 free tracks (11%
+more). The cut at x = 150 then stands at 69% and the one west of the centre
+tiles at 59%. A 60 um spine would put the latter alone at 86%.
 
 Spine timing
 ------------
@@ -968,13 +1006,418 @@ keeps, because ``scan_en`` is held at 0. Their paths are false at the top,
 and a tile keeps a nominal 83 ps outside for them, so that its timing model
 still carries their arcs for the shift mode.
 
+The port band (section West end) turns each fabric port path into a short
+path at the pin and a register-to-register path into the spine, which has the
+whole cycle less the 25 ps of setup uncertainty, 808 ps. We estimate these
+paths at SS with the figures of the routed top of commit 0f76dc1: 76 ps from
+clock to output of an SDFHx1 (the median of its reported paths), 43 ps of
+setup, 35 ps for a mux or gate, 30 ps for each AO stage of the select chain,
+a buffer tree of 120 ps to about 600 loads (90 ps to 250, 60 ps to the 128
+gates of a grant copy), and 1.4 ps/um of buffered wire.
+
+Each path is taken at the largest Manhattan distance between its two regions
+and derated as sign-off times it. The estimate takes the 5% late derate as a
+whole, and the clock adds 21 ps, because the band and the regions east of it
+hang on separate branches of the top's tree below the trunk's end, each with
+about 210 ps of its own (the top's registers are delayed to match a tile's
+insertion), and 5% early on one and 5% late on the other come to 0.1 x
+210 ps.
+
+.. list-table:: West end paths at SS (estimates)
+   :header-rows: 1
+   :widths: 36 14 24 14 12
+
+   * - Path
+     - Wire
+     - Cells and setup
+     - Derated, with clock
+     - Slack
+   * - band read pointer to the stream input's head and skid registers
+     - 220 um, 308 ps
+     - 76 + 90 + 35 + 35 + 43 = 279 ps
+     - 637 ps
+     - 171 ps
+   * - band valid to the stream input's load enables (496 loads)
+     - 220 um, 308 ps
+     - 76 + 35 + 120 + 35 + 43 = 309 ps
+     - 669 ps
+     - 139 ps
+   * - stream input's ``ready_q`` to the band's pointers and ready
+     - 220 um, 308 ps
+     - 76 + 70 + 43 = 189 ps
+     - 543 ps
+     - 265 ps
+   * - dispatcher's ``stream_space`` to the band's space relay
+     - 330 um, 462 ps
+     - 76 + 43 = 119 ps
+     - 631 ps
+     - 177 ps
+   * - ``mbist_request`` to the band's ready
+     - 355 um, 497 ps
+     - 76 + 35 + 43 = 154 ps
+     - 705 ps
+     - 103 ps
+   * - grant copy through the assemblers' select chain to a band entry
+     - 170 um, 238 ps
+     - 76 + 60 + 6 x 30 + 35 + 43 = 394 ps
+     - 685 ps
+     - 123 ps
+   * - band space flag to the arbiter's grant, slot and full registers
+     - 245 um, 343 ps
+     - 76 + 100 + 43 = 219 ps
+     - 611 ps
+     - 197 ps
+   * - ``grant_valid`` to the band's write enables (608 loads)
+     - 10 um, 14 ps
+     - 76 + 70 + 120 + 35 + 43 = 344 ps
+     - 397 ps
+     - 411 ps
+
+The stream rows hold the band's read muxes at x = 1.1 to 37 um and the stream
+input's registers (head, skid and ``ready_q``) in their own region at x = 170
+to 195 um, so these paths span at most 194 um across and 25.6 um up. Left to
+the placer, the stream front's low density (13%) would let those registers
+spread up to 336 um from the band, and the valid path would then miss by about
+30 ps. The dispatcher's ``stream_space`` stood at most 261 um from its pins on
+0f76dc1, and the relay stands within 46 um of them, so 330 um covers it. The
+memory test request comes from the test control's register, which must stay
+within 355 um of the band. In the select chain each bit's stages keep within
+10 um of its row, and the chain runs from the far block's east edge at x = 160
+um to the band.
+
+The tightest are the stream valid into the stream front and the memory test
+request. None of them needs more than one buffered wire and two gates. The
+line relays from the east tiles make two hops from tile 2's line pins (x = 618
+to 688 um) to its assembler (x = 120 to 140 um), at most about 330 um each,
+which with their cells come to 631 ps derated and leave 177 ps.
+
+West end
+--------
+
+Every fabric port bit meets its first register in a port band at the west end
+of the spine, so that no port path crosses the spine. On the routed top of
+commit 0f76dc1 those registers stood a median 77 um (``l2_wr_data``) to
+320 um (``stream_in_data``) from their pins, and 1,377 port paths missed
+setup at SS by up to 130.3 ps (run record "West end at 0f76dc1"). The
+arrangement below replaces that. The RTL and the flow keep the measured
+arrangement until the change is made.
+
+Heights in the west end count from the spine's south edge, which lies at
+y = 187.4 um on the built die and at about 181.3 um on the next build with
+the wider spine. The pins and the port band take 1.0 to 77.8 um above it
+(y = 188.4 to 265.2 um on the built die), and the stream rows are the south
+25.6 um of that window. The assembler row and the stream front take all of
+the spine's rows.
+
+.. list-table:: West end regions (x from the die's west edge)
+   :header-rows: 1
+   :widths: 16 12 48 12 12
+
+   * - Region
+     - x (um)
+     - Contents
+     - Cells
+     - Density
+   * - port band
+     - 1.1 to 37
+     - the registers below and the trunk's turn into the spine
+     - 1,130 um2
+     - 41%
+   * - assembler row
+     - 40 to 160
+     - six assemblers in blocks of 20 um, tiles 0, 3, 1, 4, 2 and 5 from
+       the west, the arbiter at the row's west end, and the line port
+       registers of tiles 0 and 3 beside their pins
+     - 5,000 um2
+     - 48%
+   * - stream front
+     - 170 to 260
+     - the stream input, whose registers stand in a region of their own at
+       x = 170 to 195 um in the stream rows, the dispatcher's lookup and
+       decision stages, and the line relays of tiles 1 and 4
+     - 1,000 um2
+     - 13%
+
+The feed copies and return registers of tiles 0 and 3 stand beside the
+tiles' feed pins, which lie at x = 90 to 190 um, so they share the assembler
+row and the stream front. The rest of the dispatcher, the table builder and
+all seven clock gates stay toward the centre as placed now. The band is an
+exclusive placement region, because cells drawn into it by their nets would
+take the rows that the port registers need beside their pins. The stream
+input's region is exclusive for the same reason, and holds its 496 head and
+skid registers, their load muxes and ``ready_q`` at about 44%.
+
+Port band
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Group
+     - Registers
+     - Connections
+   * - stream entries
+     - 2 x 248
+     - a load mux on each data pin in each entry, one read mux toward the
+       stream input
+   * - stream control
+     - 5
+     - two valid flags, write and read pointers, ``stream_in_ready``
+   * - space relay
+     - 32
+     - from the dispatcher's ``stream_space`` to ``stream_in_space``
+   * - L2 entries
+     - 2 x 608
+     - 512 data, 32 address and 64 strobe bits, one read mux on each pin
+   * - L2 control
+     - 5
+     - two valid flags, write and read pointers, space flag
+   * - reset synchronizer
+     - 3
+     - the band's own ``txc_reset_sync``
+   * - total
+     - 1,757
+     -
+
+Bits 247:240 of ``stream_in_data`` are zero by definition and end at their
+pins, so 892 of the 900 pins meet a register. The band's area follows from
+the registers:
+
+- 1,757 SDFHx1 at 0.3645 um2 give 640 um2,
+- 1,712 load muxes and 856 read muxes, AO22x1 at 0.131 um2, give 337 um2,
+- 15% more covers the enable and select trees, the clock leaves, the hold
+  buffers of the 250 input bits (section Port timing) and repair, about
+  1,130 um2 in all,
+- the band's rows are 35.9 x 76.8 = 2,757 um2, so it stands at 41%. The
+  stream's 336 um2 fill its south 25.6 um to 37% and the L2's 787 um2 its
+  north 51.2 um to 43%.
+
+The spine keeps its cells at no more than half its area, which needs at least
+29 um of band. We take 36 um, which leaves room for the pin wires' runs and
+the trunk's turn. The farthest register then stands 36 um east of its pin and
+at most 10 um north or south of it, 46 um in all.
+
+Stream ready
+~~~~~~~~~~~~
+
+The band holds a two-entry FIFO of the 248 kept bits. ``stream_in_ready``
+comes straight from a register, ANDed only with the band's early reset. The
+register is high when fewer than two words will be held after the edge and
+``mbist_request`` is low, as the stream input's ready is now. The entry at the
+write pointer loads in every cycle with ready high, so ``stream_in_valid``
+reaches only the valid flags and the write pointer, and each data pin drives
+two load muxes, one in each entry. The FIFO's head goes to the stream input's
+head and skid registers in the stream front, and the stream input's
+registered ready pops it. The stream input itself does not change.
+
+- The port still takes one word a cycle, because two entries cover the
+  registered ready.
+- A word reaches the dispatcher one cycle later.
+- ``stream_in_space`` passes the band's relay and is one cycle older at the
+  pin. A tag can now have six words between the port and its credit count
+  (two in the band, two in the stream input, one each in the lookup and
+  decision stages) and one more sent on the older value, so the dispatcher
+  gives space at eight free FIFO words instead of five. The interface
+  specification's figure in its section Stream flow control changes with
+  the RTL.
+- With 12 FIFO words, space still shows while a lane holds four words or
+  fewer. At 32 bits a block that is 120 cycles of decoding, against a loop
+  of about 11 cycles from a credit pulse to the next word in the lane.
+- ``stream_in_ready`` falls in the second cycle after ``mbist_en`` rises, as
+  the interface specification requires, because the band takes the same
+  registered request as the stream input.
+
+L2 ready
+~~~~~~~~
+
+The band holds two line entries of 608 bits, written in turn and read in
+turn, with a valid flag each, a read pointer, a write pointer and a space
+flag. ``l2_wr_ready`` goes only to the read pointer, the two valid flags and
+the space flag, four registers beside its pin, and fans out no further. The
+space flag is high when an entry will be free after the edge. The merger's
+arbiter uses it where it now uses ``l2_wr_ready`` (the output load), and
+offers the granted line with ``grant_valid``. The band writes that line into
+the entry at the write pointer when its space flag is high. ``l2_wr_valid``
+is the valid flag at the read pointer, ANDed with the band's early reset, and
+the data, address and strobe pins take the two entries through 2:1 muxes that
+the read pointer selects.
+
+- A line is presented until it is taken and does not change meanwhile,
+  because an entry is written only while it is free.
+- The lines of one tile leave in order, because the entries are written and
+  read in turn.
+- One line a cycle still leaves while the L2 holds ready high. The entry
+  taken at one edge is written again at the next, and the other entry is
+  presented in between.
+- The time from grant to pin does not change. After a stall the arbiter
+  learns one cycle later that an entry is free, and the second entry covers
+  that cycle.
+- Each strobe bit is held eight times, once for each of its pins, so that
+  every pin has its own register. Synthesis must keep the copies, which it
+  would otherwise merge as equal registers.
+
+The band synchronizes the core reset itself, because its readies and valid
+must drop at stage 2 beside their pins, and the spine's synchronizer lies
+beyond the port budget. The stream ready register and the L2 space flag reset
+to 0, not to the 1 of an empty FIFO, and stage 3 holds them there. Stage 2
+releases one cycle before stage 3, and a ready register at 1 would then show
+``stream_in_ready`` high in that cycle while the valid flags are still held,
+so the word taken would be lost. The band's release may differ from the stream
+input's and the merger's by one cycle. No transfer is lost through that. The
+band's readies rise only after its own stage 3, a word it holds waits while
+the stream input is still in reset, and no line can reach it until a file has
+been loaded after the release.
+
+Routing into the west end
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port bit crosses into the spine once. The band sends 855 nets east: 250
+for the stream FIFO's head and handshake, 32 into the space relay, 554 for
+the merger's line and handshake, ``mbist_request``, the reset and the clock.
+We count every crossing against the free M4 and M6 tracks of section Sizes,
+2,133 on the built spine and about 2,370 on the wider one, and leave M2 to
+the cells. The router takes 75% of each layer. The table compares the routed
+top of 0f76dc1, whose crossings also use M2, with the planned arrangement.
+
+.. list-table:: Nets crossing the spine at x
+   :header-rows: 1
+   :widths: 10 30 10 14 18 18
+
+   * - x (um)
+     - 0f76dc1 (M2, M4, M6)
+     - Share
+     - Planned
+     - Share, built spine
+     - Share, wider spine
+   * - 37
+     - 963 (160, 407, 396)
+     - 45%
+     - 855
+     - 40%
+     - 36%
+   * - 60
+     - 2,029 (655, 899, 633)
+     - 95%
+     - 1,025
+     - 48%
+     - 43%
+   * - 100
+     - 2,563 (839, 1,088, 765)
+     - 120%
+     - 1,463
+     - 69%
+     - 62%
+   * - 150
+     - 1,187 (314, 459, 417)
+     - 56%
+     - 1,642
+     - 77%
+     - 69%
+   * - 250
+     - 1,454 (482, 494, 484)
+     - 68%
+     - 1,148
+     - 54%
+     - 48%
+
+Tiles block M1 to M6 and the channels run north and south, so the feed bus
+of tiles 0 and 3 (about 290 wires) and their returns (18) run along the spine
+between the dispatcher, east of x = 170 um, and the tiles' feed pins at x =
+90 to 190 um. Part of the bus ends before x = 100, but the pin placer orders
+those pins freely, so we count the whole bus and its returns at x = 100 and
+at x = 150. The returns also cross x = 250.
+
+At x = 100 we count the line select (552), the stream path (283), tile 1's
+beats on their way to its block (170), the west tiles' feed bus and returns
+(308) and about 150 wires inside the blocks at the cut. The drop against
+0f76dc1 comes from two choices:
+
+- the line select runs as a chain of AND-OR stages through the six blocks
+  toward the band, so 552 wires cross between neighbouring blocks, where a
+  select tree in the middle of the row drew up to three times as many,
+- the blocks of the far tiles stand at the row's east end, so a tile's beats
+  cross only the blocks east of its own.
+
+The peak moves to x = 150, where the beats of tiles 1, 2 and 4 (510) and
+part of tile 5's (about 85), half of the select chain (276), the stream path
+(283), about 150 wires inside the blocks and about 30 others meet the west
+tiles' feed bus and returns. At 1,642 wires the cut stands at 77% of the
+built spine's tracks, over the router's limit, and at 69% on the wider
+spine. Moving the dispatcher's send register and the west column's relay
+west of the assembler row would not lower it, because the bus would then
+cross the west end twice, once westward to the send register and again
+eastward to the other columns' relays. If synthesis rebuilds the select
+chain as a balanced tree, the counts inside the row rise toward those of
+0f76dc1, so the chain's order must survive into the netlist.
+
+Candidates
+~~~~~~~~~~
+
+We weighed three other ways of giving the port registers room.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 12 46
+
+   * - Candidate
+     - Pins
+     - Register to pin
+     - Binding figure
+   * - port band and assembler row on the wider spine (chosen)
+     - 900 on 76.8 um of the spine's edge, M4 and M6
+     - at most 46 um
+     - peak cut at 69% of the free M4 and M6 tracks (x = 150), 77% on the
+       built spine
+   * - wider spine alone, more of the west edge
+     - 900 on up to 85.7 um
+     - at most 46 um
+     - the 2:1 outline with 10 um channels between the tiles and 5.5 um
+       north and south channels caps the spine at 87.7 um on the built die,
+       11% more on every cut. With the assemblers where 0f76dc1 placed
+       them, x = 100 would still stand at 108%
+   * - pins beside the west tiles, registers in the west channels
+     - up to 200 beside each of tiles 0 and 3, the rest on the spine
+     - under 10 um
+     - the channel spans 8.86 um between the core's edge and tile 0 (x =
+       1.08 to 9.94 um), and its rows 7.9 um of that. Its free vertical
+       tracks over the whole span (246 on M3, 164 on M5, 117 on M7) carry
+       about 300 wires at the router's 75% once cells use M3. 200 bits a
+       side fill 66% of that, and every bit still turns into the spine's
+       west end
+   * - pins beside the west tiles, brought to the spine on M7 over the
+       west tiles
+     - as above
+     - 20 to 60 um
+     - a tile's abstract blocks M1 to M6 over its whole area and M8 carries
+       power, so no wire reaches the M7 tracks over a tile from the edge.
+       The pin wires then share the channel's tracks as above, with the
+       register beyond the band
+
+We chose the port band with the assembler row, on the wider spine. It is the
+only candidate that lowers the cuts at x = 60 to 100, where the port slices
+of the third back-end pass overflowed, and it keeps every register within
+46 um of its pin without the west channels, the southern of which also
+carries the clock trunk. The wider spine takes 4.5 um from the north and
+south channels, and the south channel carries the wires of the 712 pins on
+the south edge, so it is checked for congestion together with the west end.
+Should the west end still overflow, the tile's feed and return pins can move
+east along its spine edge, so that the west tiles' feed bus ends short of
+x = 150.
+
 Pins
 ----
 
-- Fabric ports (``stream_in_*``, ``l2_wr_*``, 900 pins) on the west edge,
-  centred on the spine, on M2, M4 and M6. That is 300 per layer over 80 um,
-  one pin per 0.27 um.
-- Ring, reset, scan, test and MBIST pins (about 440) on the south edge.
+- Fabric ports (``stream_in_*``, ``l2_wr_*``, 900 pins) on the spine's west
+  edge from 1.0 to 77.8 um above its south edge (y = 188.4 to 265.2 um on
+  the built die), on M4 and M6. The 290 stream pins take
+  the south 25.6 um and the 610 L2 pins the north 51.2 um, so that each
+  interface's registers stand together in the port band. A pin stands on a
+  track that the via stacks of the first M5 strap pair (x = 1.4 um) leave
+  free. The stream pins then use 290 of 693 free tracks (42%) and the L2 pins
+  610 of 1,386 (44%), about one pin per 0.18 um on each layer.
+- Ring, reset, scan, test and MBIST pins and ``ring_clk`` on the south edge,
+  710 of them, and 712 once the top has 43 chains.
 - ``clk`` at the southwest corner.
 - All tile pins (550 at ``LANES`` = 4) on the tile's spine edge, on M3, M4
   and M5.
@@ -1067,6 +1510,83 @@ ideal clock at the corner pin they would be off by the whole insertion delay.
      - registered on both sides, until flat timing gives better figures
 
 Hold uncertainty is 10 ps.
+
+With the port band every port path stays within 46 um of its pin. The table
+estimates them with the figures of section Spine timing, against the
+measured worst slack of the routed top of 0f76dc1 (SS, on its SPEF). Each
+input bit carries one hold buffer (below), 43 ps at SS like the BUFx4 on the
+worst stream path of 0f76dc1. Each estimate takes the 5% late derate as a
+whole, and the clock adds 30 ps, 5% of the 590 ps insertion at the band's
+registers, which the budgets leave out.
+
+.. list-table:: Port paths at SS
+   :header-rows: 1
+   :widths: 30 9 27 10 10 14
+
+   * - Path
+     - Budget
+     - Planned estimate
+     - Derated, with clock
+     - Slack
+     - 0f76dc1
+   * - ``stream_in_data`` to a band entry
+     - 433 ps
+     - 9 + 43 + 64 + 35 + 43 = 194 ps
+     - 234 ps
+     - 199 ps
+     - -112.4 ps
+   * - ``stream_in_valid`` to the band's flags and pointer
+     - 433 ps
+     - 9 + 43 + 64 + 70 + 43 = 229 ps
+     - 270 ps
+     - 163 ps
+     - -102.5 ps
+   * - band ready to ``stream_in_ready``
+     - 433 ps
+     - 76 + 35 + 64 = 175 ps
+     - 214 ps
+     - 219 ps
+     - -8.6 ps
+   * - space relay to ``stream_in_space``
+     - 433 ps
+     - 76 + 64 = 140 ps
+     - 177 ps
+     - 256 ps
+     - 58.0 ps
+   * - ``l2_wr_ready`` to the band's four registers
+     - 473 ps
+     - 9 + 43 + 64 + 70 + 43 = 229 ps
+     - 270 ps
+     - 203 ps
+     - -130.3 ps
+   * - read pointer to ``l2_wr_data``, ``l2_wr_addr``, ``l2_wr_strb``
+     - 473 ps
+     - 76 + 120 + 35 + 64 = 295 ps
+     - 340 ps
+     - 133 ps
+     - 14.2 ps
+   * - valid flag to ``l2_wr_valid``
+     - 473 ps
+     - 76 + 35 + 35 + 64 = 210 ps
+     - 251 ps
+     - 222 ps
+     - 75.5 ps
+
+The 64 ps are 46 um of wire at 1.4 ps/um, and 9 ps is the input pin's own
+delay. These slacks hold only if the band's registers are clocked at the mean
+arrival that the budgets count from, so the tree stage balances the band with
+the top's other registers. At 0f76dc1 the stream input's registers were
+clocked 77 ps before it (540.0 against 617.3 ps), which the input paths lost.
+
+Hold buffers go on all 250 input bits of the band (248 data bits,
+``stream_in_valid`` and ``l2_wr_ready``), also with the band clocked exactly
+at the mean arrival. Their minimum external delay is 0. At FF the shortest
+of them, into the four ``l2_wr_ready`` registers and the stream flags a few
+micrometres from their pins, take about 15 to 20 ps through the pin and one
+gate. That is less than the 10 ps of hold uncertainty, the flop's hold time
+and the 5% derate of the FF insertion (about 15 ps) together. The buffers fit in the band's 15%
+allowance and add far less than the 7% of cell area allowed for hold
+buffers.
 
 Status
 ======
