@@ -41,10 +41,10 @@ set lane_area [dict map {lane count} $lane_flops { expr {$cell_area * $count / m
 puts "FLOORPLAN lane flops [dict values $lane_flops] of $flops"
 
 # OUTLINE
-# Cells and macros fill 63% of the core once placed. Scan flops, taps and the placement's buffers add 8.8% to the
-# synthesized cell area (18,804 against 17,287 um2 in the build of 0f76dc1).
+# Cells and macros fill 63% of the core once placed. Scan flops, taps and the placement's buffers add 5.6% to the
+# synthesized cell area (18,249 against 17,288 um2 in the build of commit f521b90).
 set utilization 0.63
-set placement_growth 1.09
+set placement_growth 1.06
 set core_area [expr {($cell_area * $placement_growth + $macro_area) / $utilization}]
 
 # The tile's shape follows from the top: three tiles a row and two rows about an 80 um spine make a 2:1 die when
