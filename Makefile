@@ -17,7 +17,7 @@ CORNERS := SS TT FF
 .PHONY: all FORCE ci lint bench macro-views signoff-design signoff-mutants synth-tile floorplan-tile power-tile scan-tile place-tile \
 	abstract-tile synth-top floorplan-top power-top scan-top place-top early-tile early-top \
 	check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-bad check-macro-straps check-macro-straps-bad check-timing mode-timing check-route \
-	equiv equiv-tile equiv-top signoff-tile signoff-top clean
+	equiv equiv-tile equiv-top signoff signoff-tile signoff-top clean
 
 all: place-top
 
@@ -189,11 +189,20 @@ early-top: $(TOP)/4_place.odb abstract-tile $(MACRO_VIEWS)
 # Every check on the routed levels, the tile first, since the top's run reads the tile's report from
 # build/signoff/txc_tile. Each takes the machine's memory for tens of minutes, so they run one at a time and
 # outside CI; --record adds the figures to runs/signoff.csv.
+# Sign-off hands its twelve timing sessions (four modes, three corners) to -j workers, and every session of a
+# mode waits on that mode's constraint audit, which is one single-threaded timer run of up to 100 minutes. Ten
+# workers are the fewest that start all four audits together. At 8 the MBIST audit waited for a free worker.
+SIGNOFF_JOBS := 10
+# The top runs even when the tile's run fails, because its levels check carries the tile's verdict.
+signoff:
+	-$(MAKE) signoff-tile
+	$(MAKE) signoff-top
+
 signoff-tile: $(TILE)/6_final.gds views-tile $(MACRO_VIEWS)
-	signoff run signoff/txc_tile.toml -j 8 --record
+	signoff run signoff/txc_tile.toml -j $(SIGNOFF_JOBS) --record
 
 signoff-top: $(TOP)/6_final.gds views-tile $(MACRO_VIEWS)
-	signoff run signoff/txc_top.toml -j 8 --record
+	signoff run signoff/txc_top.toml -j $(SIGNOFF_JOBS) --record
 
 # EQUIVALENCE
 equiv: equiv-tile equiv-top
