@@ -461,5 +461,6 @@ Records
 - ``tile_back_end.rst``: the tile's first clock tree and route, and the feed input that was tried without its enable.
 - ``top_back_end.rst``: both levels to GDS, the top's clock balance, its router violations, and the port slices that were tried and not kept.
 - ``signoff_runs.rst``: the whole sign-off runs of the routed levels, and what each decided.
+- ``signoff_time.rst``: where the constraint audits spend their time, and the sign-off runs' workers.
 - ``routed_checks.rst``: the project's own checks of the routed levels.
 - ``power_grid.rst``: the top's drop, where the solver draws each tile's current, and a denser mesh and pin pieces tried on the power stage.
