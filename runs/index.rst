@@ -471,6 +471,7 @@ Records
 - ``tile_back_end.rst``: the tile's first clock tree and route, and the feed input that was tried without its enable.
 - ``top_back_end.rst``: both levels to GDS, the top's clock balance, its router violations, and the port slices that were tried and not kept.
 - ``signoff_runs.rst``: the whole sign-off runs of the routed levels, and what each decided.
+- ``signoff_time.rst``: where the constraint audits spend their time, and the sign-off runs' workers.
 - ``routed_checks.rst``: the project's own checks of the routed levels.
 - ``power_grid.rst``: the top's drop, where the solver draws each tile's current, and a denser mesh and pin pieces tried on the power stage.
 - ``flow_timing_aim.rst``: why the flow's routed timing of the tile read 56 ps worse than sign-off's, and the aim that now reads within 8 ps of it near the failing line.
