@@ -877,7 +877,7 @@ strong buffers on M6 and M7 under a double-width, double-spacing rule. The
 seven clock gates of the test control sit at its end, and a balanced tree
 branches from them to each tile's clock pin and to the top's registers.
 A tile's clock pin stands on its spine edge 13.5 um from its west corner, so
-on the built die the east tiles' clock pins (x = 621.3 um) lie 649 and 676 um
+on the die of 0f76dc1 the east tiles' clock pins (x = 621.3 um) lie 649 and 676 um
 from the corner in a straight line and about 830 um along the trunk, and most
 of their path is common with the other sinks. The gates of the west tiles
 also stand at the trunk's end, and their branches run back west along the
@@ -906,8 +906,9 @@ them, and the table builder and the clock gates at the spine's centre
 Sizes
 -----
 
-The figures are those of the build of commit 0f76dc1. The next build sizes
-the tile core for 63% once placed, and its figures are estimates.
+The figures are those of the build of commit 47076d7, which sizes the tile
+core for 63% once placed. The port band and the assembler row are planned,
+and their figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -921,26 +922,27 @@ the tile core for 63% once placed, and its figures are estimates.
      - 4 maps of 16.72 x 84 um, 4 endpoint banks and 4 row buffers of
        16.72 x 42 um, 4 selector banks of 8.36 x 42 um
    * - tile core
-     - 286.8 x 175.2 um
-     - cells and macros at 62.5% once placed
+     - 284.0 x 173.1 um
+     - 1.06 times the synthesized 17,288 um2 of cells plus the macros at
+       63%, the height from 3 w = 4 h + 2 x 80 um; 62.9% once placed
    * - tile outline
-     - 289.0 x 177.4 um
-     - the core and 1.08 um of margin on each side. The next build gives
-       about 287.2 x 175.8 um at 63% (estimate)
+     - 285.1 x 174.2 um
+     - the core and 0.54 um (two rows) of margin on each side, 49,660 um2
+       against the goal of 50,900 um2
    * - channels
      - 10 um
-     - between the tiles and along all four die edges. The north one is
-       10.2 um after rounding to whole rows
+     - between the tiles and along all four die edges, rounded up to the
+       site or row grid
    * - spine
-     - 78.8 um
-     - half the die's width less two tile heights and two channels, 453.4 -
-       354.8 - 20 = 78.7 um, rounded up to whole rows. The wider spine
-       (below) makes it about 88.2 um on the next build (estimate)
+     - 79.4 um
+     - half the die's width less two tile heights and two channels, rounded
+       up to whole rows. The wider spine (below) makes it about 88.4 um
+       (estimate)
    * - die
-     - 906.9 x 453.9 um
-     - 3 x 288.96 + 4 x 10 um across, 2 x 177.4 + 78.8 + 2 x 10 = 453.6 um
-       up, each rounded up to the site or row grid, 2:1 within 0.1%. The
-       next build gives about 901.5 x 450.8 um (estimate)
+     - 895.4 x 447.9 um
+     - 3 x 285.1 + 4 x 10 um across, 2 x 174.2 + 79.4 + 2 x 10 um up, each
+       rounded up to the site or row grid, 2:1 within 0.1%; 401,050 um2
+       against the goal of 408,300 um2
    * - port band
      - 36 x 76.8 um
      - 1,130 um2 of port registers at 41% beside the pin window, every
@@ -949,8 +951,8 @@ the tile core for 63% once placed, and its figures are estimates.
      - 120 um x the spine's rows
      - six assemblers of about 760 um2, the arbiter and the west tiles'
        port and feed registers, about 5,000 um2. That is 48% of the 86.2 um of
-       rows of the wider spine, and would be 54% of the built spine's
-       76.8 um, over the half-area rule below
+       rows of the wider spine, and would be 54% of the 76.8 um of rows of
+       the spine of 0f76dc1, over the half-area rule below
 
 The spine's height is set by the outline and by routing, not by the top's
 cells, which must only stay within half its area. Its busiest cut lies at the
@@ -958,7 +960,7 @@ west end at x = 150 um, where about 1,642 wires cross (section West end).
 Further east, west of the centre tiles, it carries about 1,400: the shared
 feed bus (about 290), four tiles' line ports with their credits (about 740),
 and the ring, scan and control wires. All of them route on M4 and M6, which
-give 1,642 and 1,231 tracks across the 78.8 um spine of the built die. On
+give 1,642 and 1,231 tracks across the 78.8 um spine of the die of 0f76dc1. On
 the top's grid the via stacks from the rails to each M5 strap pair close 555
 of the M4 tracks, and the M6 straps 185 of the M6 tracks, so 1,087 + 1,046 =
 2,133 remain. The router takes 75% of each layer. The cut west of the centre
@@ -967,7 +969,7 @@ limit.
 
 We therefore take the wider spine. The north and south channels go to
 5.5 um, and the 2:1 outline then leaves 87.7 um for the spine on the built
-die and about 88.2 um on the next build, with about 2,370 free tracks (11%
+die and about 88.4 um on the build of 47076d7, with about 2,370 free tracks (11%
 more). The cut at x = 150 then stands at 69% and the one west of the centre
 tiles at 59%. A 60 um spine would put the latter alone at 86%.
 
@@ -1103,9 +1105,9 @@ arrangement below replaces that. The RTL and the flow keep the measured
 arrangement until the change is made.
 
 Heights in the west end count from the spine's south edge, which lies at
-y = 187.4 um on the built die and at about 181.3 um on the next build with
+y = 187.4 um on the die of 0f76dc1 and at about 181.3 um on the next build (estimate) with
 the wider spine. The pins and the port band take 1.0 to 77.8 um above it
-(y = 188.4 to 265.2 um on the built die), and the stream rows are the south
+(y = 188.4 to 265.2 um on the die of 0f76dc1), and the stream rows are the south
 25.6 um of that window. The assembler row and the stream front take all of
 the spine's rows.
 
@@ -1276,7 +1278,7 @@ Each port bit crosses into the spine once. The band sends 855 nets east: 250
 for the stream FIFO's head and handshake, 32 into the space relay, 554 for
 the merger's line and handshake, ``mbist_request``, the reset and the clock.
 We count every crossing against the free M4 and M6 tracks of section Sizes,
-2,133 on the built spine and about 2,370 on the wider one, and leave M2 to
+2,133 on the spine of 0f76dc1 and about 2,370 on the wider one, and leave M2 to
 the cells. The router takes 75% of each layer. The table compares the routed
 top of 0f76dc1, whose crossings also use M2, with the planned arrangement.
 
@@ -1288,7 +1290,7 @@ top of 0f76dc1, whose crossings also use M2, with the planned arrangement.
      - 0f76dc1 (M2, M4, M6)
      - Share
      - Planned
-     - Share, built spine
+     - Share, spine of 0f76dc1
      - Share, wider spine
    * - 37
      - 963 (160, 407, 396)
@@ -1343,7 +1345,7 @@ The peak moves to x = 150, where the beats of tiles 1, 2 and 4 (510) and
 part of tile 5's (about 85), half of the select chain (276), the stream path
 (283), about 150 wires inside the blocks and about 30 others meet the west
 tiles' feed bus and returns. At 1,642 wires the cut stands at 77% of the
-built spine's tracks, over the router's limit, and at 69% on the wider
+tracks of the spine of 0f76dc1, over the router's limit, and at 69% on the wider
 spine. Moving the dispatcher's send register and the west column's relay
 west of the assembler row would not lower it, because the bus would then
 cross the west end twice, once westward to the send register and again
@@ -1373,7 +1375,7 @@ We weighed three other ways of giving the port registers room.
      - 900 on up to 85.7 um
      - at most 46 um
      - the 2:1 outline with 10 um channels between the tiles and 5.5 um
-       north and south channels caps the spine at 87.7 um on the built die,
+       north and south channels caps the spine at 87.7 um on the die of 0f76dc1,
        11% more on every cut. With the assemblers where 0f76dc1 placed
        them, x = 100 would still stand at 108%
    * - pins beside the west tiles, registers in the west channels
@@ -1410,7 +1412,7 @@ Pins
 
 - Fabric ports (``stream_in_*``, ``l2_wr_*``, 900 pins) on the spine's west
   edge from 1.0 to 77.8 um above its south edge (y = 188.4 to 265.2 um on
-  the built die), on M4 and M6. The 290 stream pins take
+  the die of 0f76dc1), on M4 and M6. The 290 stream pins take
   the south 25.6 um and the 610 L2 pins the north 51.2 um, so that each
   interface's registers stand together in the port band. A pin stands on a
   track that the via stacks of the first M5 strap pair (x = 1.4 um) leave
