@@ -4,6 +4,14 @@
 # 56 ps below sign-off's.
 set_signoff_aim -placed
 
+# TIMING VIEWS
+# A block's views carry the minimum period that sign-off reads inside it. With any aim on, the model writer takes
+# the aim's factors into the clock pins' minimum period: the table aim gave 860.7 ps against the 833 ps clock, and
+# the top's sign-off failed on it, while the aim off gives the arcs alone.
+if {[info exists ::flow_stage] && $::flow_stage eq "views"} {
+  set_signoff_aim -off
+}
+
 # CLOCK TREE AND REPAIR OPTIONS
 # The tree is built without a skew target, and the repairs behind it keep registers and tree cells where they
 # stand; without that a repair moved a leaf's registers and took its latency from 200 to 352 ps.
