@@ -57,7 +57,7 @@ TOP_BACKEND_INPUTS := $(TOP_INPUTS) $(BACKEND_SCRIPTS) $(foreach corner,SS FF,$(
 
 $(eval $(call layout_stage,$(TOP),5_cts,flow/top_cts.tcl,$(TOP)/4_place.odb,$(TOP_BACKEND_ENV),$(TOP_BACKEND_INPUTS)))
 $(eval $(call layout_stage,$(TOP),6_groute,flow/global_route.tcl,$(TOP)/5_cts.odb,$(TOP_BACKEND_ENV),$(TOP_BACKEND_INPUTS)))
-TOP_SHIFT_ENV := $(subst SDC=constraints/txc_top_func.sdc,SDC=constraints/txc_top_shift.sdc,$(TOP_BACKEND_ENV))
+TOP_SHIFT_ENV := $(subst SDC=constraints/txc_top_func.sdc,SDC=constraints/txc_top_shift.sdc,$(TOP_BACKEND_ENV)) SHIFT_HOLD_WIDE=1
 $(eval $(call layout_stage,$(TOP),6_shift,flow/shift_hold.tcl,$(TOP)/6_groute.odb,$(TOP_SHIFT_ENV),\
 	constraints/txc_top_shift.sdc $(TOP_BACKEND_INPUTS)))
 $(eval $(call layout_stage,$(TOP),6_route,flow/route.tcl,$(TOP)/6_shift.odb,$(TOP_BACKEND_ENV),$(TOP_BACKEND_INPUTS)))

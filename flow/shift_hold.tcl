@@ -13,8 +13,8 @@ estimate_parasitics -global_routing
 # shift constraints alone, in a session of its own, because constraints and exceptions read into one session stay
 # there when another mode's file is read after them. Every cell that stands is kept, so that only new buffers pad
 # the scan inputs (the tiles' too) and the clock gate enables. Hold at other register and macro inputs, whose
-# checks in the library do not depend on scan_en, stays with the functional repair, and so do the scan ports,
-# which the top's flat timing judges.
+# checks in the library do not depend on scan_en, stays with the functional repair, and so do the tile's scan
+# ports.
 set kept {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![$inst isDoNotTouch]} {
@@ -22,12 +22,20 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend kept $inst
   }
 }
+# At the top (SHIFT_HOLD_WIDE) the repair also pads the paths from the scan ports and the first stage of each
+# synchronizer, whose data pins take clk in test mode where their source runs on ring_clk in functional mode.
+# Sign-off of the top read scan_in[62] into u_tile1 46.3 ps short of hold at FF in shift, and the ring master's
+# synchronizer 11.1 ps short in capture.
+set wide [expr {[info exists ::env(SHIFT_HOLD_WIDE)] && $::env(SHIFT_HOLD_WIDE)}]
 set functional_inputs {}
 foreach pin [all_registers -data_pins] {
-  if {![regexp {/(SI|ENA|scan_in\[[0-9]+\])$} [get_full_name $pin]]} { lappend functional_inputs $pin }
+  set name [get_full_name $pin]
+  if {[regexp {/(SI|ENA|scan_in\[[0-9]+\])$} $name]} continue
+  if {$wide && [regexp {sync_stage1[^/]*/D$} $name]} continue
+  lappend functional_inputs $pin
 }
 set_false_path -hold -to $functional_inputs
-set_false_path -hold -from [all_inputs]
+if {!$wide} { set_false_path -hold -from [all_inputs] }
 puts [format "shift hold before the repair: %.1f ps at FF, %.1f ps at SS" [worst_slack -min -corner FF] [worst_slack -min -corner SS]]
 global_route -start_incremental
 repair_timing -hold -hold_margin 10 {*}[tool_options tree_repair_options] {*}[tool_options shift_hold_options]

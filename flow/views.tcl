@@ -1,4 +1,5 @@
 source flow/common.tcl
+set flow_stage views
 
 # ONE CORNER
 # Each timing model is written in a session of its own, because with several corners loaded every model would take
