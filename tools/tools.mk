@@ -13,6 +13,8 @@ SIMULATE = poppy sim
 # EQUIVALENCE
 # equivalence TOP FILE_LIST NETLIST STAGES_DIR WORK_DIR [BLACKBOX]
 EQUIVALENCE = tools/equiv.sh
+# equivalence of two versions of a module: TOP GOLDEN_FILES CANDIDATE_FILES WORK_DIR [CLOCKS [RESETS]]
+EQUIVALENCE_MODULE = tools/equiv_module.sh
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
 
