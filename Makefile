@@ -17,7 +17,7 @@ CORNERS := SS TT FF
 .PHONY: all FORCE ci lint bench macro-views signoff-design signoff-mutants synth-tile floorplan-tile power-tile scan-tile place-tile \
 	abstract-tile synth-top floorplan-top power-top scan-top place-top early-tile early-top \
 	check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-bad check-macro-straps check-macro-straps-bad check-timing mode-timing check-route \
-	equiv equiv-tile equiv-top signoff-tile signoff-top clean
+	equiv equiv-tile equiv-top mutant-proofs mutant-proofs-bad signoff-tile signoff-top clean
 
 all: place-top
 
@@ -204,6 +204,22 @@ equiv-tile: $(TILE)/4_place.odb
 equiv-top: $(TOP)/4_place.odb
 	$(EQUIVALENCE) txc_top $(TOP)/rtl_files.txt $(TOP)/4_place.v $(TOP)/synth/stages $(TOP)/equiv txc_tile
 
+# MUTANT SURVIVORS
+# Each survivor of the top's mutant draw that no bench run reaches is proved to change no output of its module.
+MUTANT_PROOFS := build/mutant_proofs
+mutant-proofs:
+	python3 scripts/mutant_proof.py --list scripts/mutant_proofs/survivors.toml --work $(MUTANT_PROOFS) \
+		--equivalence $(EQUIVALENCE_MODULE)
+
+# Both bad mutants show at their module's ports and must fail, each with a difference found by its prover.
+mutant-proofs-bad:
+	@mkdir -p $(MUTANT_PROOFS)
+	@if python3 scripts/mutant_proof.py --list tests/cases/mutant_proofs_bad/survivors.toml --work $(MUTANT_PROOFS)/bad \
+		--equivalence $(EQUIVALENCE_MODULE) > $(MUTANT_PROOFS)/bad.log 2>&1; then \
+		cat $(MUTANT_PROOFS)/bad.log; echo "the mutant proof passed observable mutants"; exit 1; fi
+	@cat $(MUTANT_PROOFS)/bad.log
+	@test $$(grep -c -E '^FAIL .*(golden RTL \(exit 1\)|networks are not equivalent)' $(MUTANT_PROOFS)/bad.log) -eq 2
+
 # LINT
 # The kit's cell models stand in for the clock gate and the clock mux cells that the RTL instantiates.
 KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
@@ -223,6 +239,7 @@ ci: lint signoff-design
 	$(MAKE) -j2 signoff-mutants place-top
 	$(MAKE) -j4 mode-timing
 	$(MAKE) check-floorplan check-floorplan-bad check-macro-straps check-macro-straps-bad equiv
+	$(MAKE) mutant-proofs mutant-proofs-bad
 	$(MAKE) -j2 early-tile early-top
 	$(MAKE) gds-top
 	$(MAKE) -k check-timing check-route
