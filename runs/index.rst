@@ -457,7 +457,7 @@ Records
 - ``mutant_baseline.rst``: the design as Yosys reads it differed from the RTL.
 - ``lane_timing.rst``: the lane's Huffman loop and the merger's tile ports at placement.
 - ``spine_timing.rst``: the paths between the spine and the far tiles, and the shift-mode gate enables.
-- ``mutant_survivors.rst``: the tests that caught two more mutants and the five survivors that no port shows.
+- ``mutant_survivors.rst``: the tests that caught two more mutants, and the proofs that the seven survivors change no output of their module.
 - ``tile_back_end.rst``: the tile's first clock tree and route, and the feed input that was tried without its enable.
 - ``top_back_end.rst``: both levels to GDS, the top's clock balance, its router violations, and the port slices that were tried and not kept.
 - ``signoff_runs.rst``: the whole sign-off runs of the routed levels, and what each decided.
