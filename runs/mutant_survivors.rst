@@ -84,8 +84,8 @@ of both copies and holds that rule:
 - 93: the head is popped and its kind read only with ``head_valid``, as the predictor does
   (``proof_symbol_lookup``).
 
-18, 25 and the rest of every module take any inputs. The equivalence checker proves five of the
-seven. It proves the mutated module's netlist against the mutated RTL and then against the
+Mutants 18 and 25 need no harness, and every input that a harness does not name is free. The
+equivalence checker proves five of the seven. It proves the mutated module's netlist against the mutated RTL and then against the
 original RTL, from four cycles of reset with the registers free (mode strict for the repacker,
 which has none). For 19 and 92 it found no relation between the registers (exit 2, after about two
 minutes for 19 and the full budget of about 700 s for 92), and a property-directed reachability
@@ -146,6 +146,22 @@ compare, and mutant 19 compared at the ring stop's own ``write_data``. Both fail
 (exit 1 of the checker, and "networks are not equivalent" from ``dprove``), and the target passes
 only then. Before its harness gated ``head_pop``, mutant 93 also failed: popping an empty queue let
 a stale kind reach a valid head, which the predictor never does.
+
+Sign-off run
+------------
+
+The sign-off mutant check was run once more on commit 09f8bd2, whose RTL and bench are those of
+the last sign-off run (``signoff run signoff/txc_top.toml --only mutants -j 4``, 985 s). It drew
+the same mutants and left the same seven survivors::
+
+    OPEN  mutants      1 of 2 items passed, 985 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+            note: survivors were not tried for equivalence: yosys exited with -9: 7. Executing
+            OPT_EXPR pass (perform const folding).
+
+The control draw passes at 18 of 20. The command's own proof of the survivors was stopped by the
+system in this run (signal 9, with other runs holding most of the machine's memory), so it tried
+none of them.
 
 What stays open
 ---------------
