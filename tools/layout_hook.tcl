@@ -5,9 +5,9 @@
 set_signoff_aim -placed
 
 # TIMING VIEWS
-# A block's views carry the minimum period that sign-off reads inside it. With any aim on, the model writer takes
-# the aim's factors into the clock pins' minimum period: the table aim gave 860.7 ps against the 833 ps clock, and
-# the top's sign-off failed on it, while the aim off gives the arcs alone.
+# The tile's views are written with the aim off, so that they carry the libraries' arcs alone. The clock pins'
+# minimum period does not depend on it: it read 860.7 ps on the tile of 47076d7 with the aim on and off, set by
+# the paths between clk and ring_clk, because the model writer leaves out their set_max_delay bounds.
 if {[info exists ::flow_stage] && $::flow_stage eq "views"} {
   set_signoff_aim -off
 }
