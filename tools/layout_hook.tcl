@@ -5,9 +5,7 @@
 set_signoff_aim -placed
 
 # TIMING VIEWS
-# The tile's views are written with the aim off, so that they carry the libraries' arcs alone. The clock pins'
-# minimum period does not depend on it: it read 860.7 ps on the tile of 47076d7 with the aim on and off, set by
-# the paths between clk and ring_clk, because the model writer leaves out their set_max_delay bounds.
+# The tile's views are written with the aim off, so that they carry the libraries' arcs alone.
 if {[info exists ::flow_stage] && $::flow_stage eq "views"} {
   set_signoff_aim -off
 }
