@@ -472,3 +472,40 @@ passed; each failed only on its pending row, which nothing fails under any more:
     figures: timed_endpoints=1.9332e+05 exceptions=44 excepted_endpoints=4024
 
 The four rows are removed, so no check of the top is left without a verdict.
+
+Tile, layout of commit 47076d7
+------------------------------
+
+The whole run on the tile of the closure build (``runs/closure_build.rst``), ``-j 8 --record``,
+alone on the machine for its first half and beside the top's build later: 2 hours and 12 GB at
+most in one process. Every item of every check passed. The verdict is ``SIGNOFF FAIL`` only
+because the run read the pending rows of the tile's setup, IR and outline misses, which its own
+passes made stale::
+
+    FAIL  slack        72 of 74 items passed
+          fail pending/setup/func/SS: nothing fails under the pending row txc_tile:slack:setup/func/SS
+    FAIL  ir           2 of 4 items passed (the two pending rows failed the same way)
+    FAIL  goals        1 of 2 items passed (the pending row of die_area_um2)
+    figures: die_area_um2=49654 core_area_um2=49159 cell_area_um2=18539 power_mw=72.783
+             setup_slack_ns=0.014034 hold_slack_ns=0.007746
+    SIGNOFF FAIL txc_tile (not signed off): 25 passed; failed: ir, slack, goals
+
+The drop is 0.42% (VDD) and 0.43% (VSS), half of the 0.86% of 0f76dc1. The rows are removed, and
+a second whole run on the same layout started at commit 726afe6 and later.
+
+Top, slack and electrical on the layout of 47076d7
+--------------------------------------------------
+
+``--only slack,electrical -j 4``, 35 minutes. Setup passes at SS in every mode (+47.4 ps), and no
+scan enable pin stands over the slew limit any more. Three kinds of miss remain::
+
+    fail min_period/func/SS: -0.027728 ns (at least 0), u_tile0/clk; 6 of 6 endpoints miss
+    fail hold/shift/FF: -0.046284 ns (at least 0), scan_in[62] to u_tile1/scan_in[12]; 12 of 47337
+    fail hold/capture/FF: -0.011096 ns, u_ring_master.u_ring_stop.write_request_q$_DFFE_PP_/QN to
+         u_ring_master.u_ring_stop.u_core_sync.sync_stage1[0]$_DFF_P_/D; 2 of 47316 endpoints miss
+
+The tile's views give both clock pins a minimum period of 860.7 ps, against 786.3 ps and 760.4 ps
+in the views of 0f76dc1. It reads the same with the layout tool's aim off and with clk and
+ring_clk declared asynchronous in the views session, so its cause is still open. The shift stage
+left the scan ports out, and the ring master's synchronizers take clk only in test mode, so the
+top's shift stage now pads both (``SHIFT_HOLD_WIDE``).
