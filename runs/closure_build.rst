@@ -58,3 +58,69 @@ session of its own.
    txc_tile  shift hold after the repair: 10.0 ps at FF, 25.8 ps at SS
    txc_top   shift hold before the repair: -31.5 ps at FF, -0.7 ps at SS  Inserted 297 hold buffers
    txc_top   shift hold after the repair: 10.0 ps at FF, 32.3 ps at SS
+
+Results
+-------
+
+Flow figures of the build of 0f76dc1 and of this one (the top's back end of ede6c78, the tile the
+same byte for byte), the project's checks of the routed levels, and sign-off's figures where a run
+gave them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 0f76dc1
+     - 47076d7 / ede6c78
+   * - tile placed WNS at SS (func)
+     - +7.0 ps
+     - +8.7 ps
+   * - tile routed, flow (SS setup / FF hold)
+     - -66.8 ps / -1.6 ps
+     - +11.3 ps / +6.2 ps
+   * - tile routed, sign-off (SS setup / FF hold)
+     - -10.8 ps / +4.8 ps
+     - +14.0 ps / +7.7 ps
+   * - tile IR drop, sign-off (VDD / VSS)
+     - 0.86% / 0.83%
+     - 0.42% / 0.43%
+   * - tile outline
+     - 289.0 x 177.4 um, 51,258 um2
+     - 285.1 x 174.2 um, 49,654 um2
+   * - top placed WNS at SS (func)
+     - +10.3 ps (23d5b0b)
+     - +56.3 ps
+   * - top routed, flow (SS setup / FF hold)
+     - -130.2 ps / -8.0 ps
+     - +42.9 ps / +9.6 ps
+   * - top routed, sign-off setup at SS
+     - -33.8 ps (56bf98e)
+     - +47.4 ps (47076d7)
+   * - top scan enable pins over the slew limit
+     - 126 (56bf98e)
+     - 0 (47076d7)
+   * - die outline
+     - 906.9 x 453.9 um, 411,604 um2
+     - 895.4 x 447.9 um, 401,050 um2
+   * - SLVT share (die / top)
+     - 14.0% / 33.6% (1b37434)
+     - 9.0% / 7.7%
+   * - hold buffers, share of the die's cell area
+     - 4.3% (1b37434)
+     - 1.4%
+   * - derated insertion and skew over the die
+     - 765 ps, 379 ps (1b37434)
+     - 729.6 ps, 371.8 ps
+
+Not checked
+-----------
+
+- The top's whole sign-off run has not run on this layout. Its slack and electrical checks ran on
+  the layout of 47076d7, and its IR, DRC, LVS and the other checks not at all, so the new top
+  mesh is judged by the power stage's solve alone (``power_grid.rst``).
+- Flat timing of the die on the layout of ede6c78 read -8.0 ps of setup at SS in functional mode
+  (+5.8 ps on 47076d7, where FF hold read -9.6 ps at ``l2_wr_data``, whose reference register is a
+  tile's). The other modes were stopped when the machine ran out of memory beside the tile's
+  sign-off run, so they have no verdict.
+- ``make check-ir`` needs the top's sign-off report on the new grid and has not run.
+- The tile views' minimum period (860.7 ps) has no cause yet, see ``signoff_runs.rst``.

@@ -458,6 +458,26 @@ the figure. Each record below the table gives the paths, the cause and the fix.
      - -
      - -
      - -
+   * - closure build, flow aimed at sign-off
+     - 47076d7 (feed decoder of d896e62)
+     - tile
+     - GDS, sign-off whole run
+     - +11.3 (sign-off +14.0)
+     - 0
+     - +6.2 (sign-off +7.7)
+     - -
+     - 0
+     - 18,539
+   * - closure build, shift repair widened at the top
+     - ede6c78
+     - top
+     - GDS, sign-off slack and electrical (on 47076d7)
+     - +42.9 (sign-off +47.4 on 47076d7)
+     - 0
+     - +9.6
+     - -
+     - 0
+     - 15,442
 
 Records
 -------
@@ -475,3 +495,4 @@ Records
 - ``routed_checks.rst``: the project's own checks of the routed levels.
 - ``power_grid.rst``: the top's drop, where the solver draws each tile's current, and a denser mesh and pin pieces tried on the power stage.
 - ``flow_timing_aim.rst``: why the flow's routed timing of the tile read 56 ps worse than sign-off's, and the aim that now reads within 8 ps of it near the failing line.
+- ``closure_build.rst``: the build whose flow aims at sign-off's timing, with the feed decoder's fields loaded in every cycle, the tile at 63%, the edge straps and the test-mode repairs.
