@@ -1593,19 +1593,20 @@ buffers.
 Status
 ======
 
-- RTL freeze: declared at commit cf042e8, the last change to ``rtl/``. Both
-  levels have reached GDS from it, and its netlists are proved equal to it.
-  From the freeze on, an RTL change needs a reason from a report, a review
-  finding or a failing test, and its commit message gives that reason.
-- Changes that the first routed levels call for and that may need the RTL:
-  the fabric ports' registers at the top (``u_stream_input`` and the merger's
-  L2 output registers), which placement leaves about 320 um from their pins on
-  the west edge, and the tile's feed input, whose ``feed_valid`` enables about
-  280 registers. Layout and constraints are tried on them first. Two RTL
-  changes were tried on branches and not kept: a register slice at each
-  fabric port, which needs more room at the die's west end than the merger's
-  assemblers leave (``runs/top_back_end.rst``), and the feed input without its
-  enable, which left the tile's setup failing at -17.4 ps
+- RTL freeze: declared at commit cf042e8. From the freeze on, an RTL change
+  needs a reason from a report, a review finding or a failing test, and its
+  commit message gives that reason. One change followed: the feed decoder's
+  field registers load in every cycle (commit d896e62), because sign-off of
+  the tile missed setup by 10.8 ps from ``feed_valid``, the enable of 276 of
+  them. With the flow aimed at sign-off's timing the tile then met setup
+  (``runs/closure_build.rst``). An earlier trial of the same change, made
+  while the flow's repairs aimed 53 ps too low, was not kept
   (``runs/tile_back_end.rst``).
+- The fabric ports' first registers at the top still stand far from their
+  pins. The west end above places a register within 46 um of every fabric
+  pin, and R19 to R26 list what its review found; its RTL is not yet written.
+  A register slice at each port without the rest of the west end was tried
+  before and not kept, because the merger's assemblers left no room for it
+  (``runs/top_back_end.rst``).
 - Figures above the trial synthesis are plan estimates; the trial synthesis
   and the runs in ``runs/`` replace the cell, flop and area figures.
