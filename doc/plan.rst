@@ -886,6 +886,16 @@ to the centre. The top's registers are delayed to match the tiles' internal
 insertion. Our insertion and skew script reports the derated figures at SS
 and FF.
 
+The build of commit 47076d7 misses this budget in both segments. At SS and
+nominal the trunk, branches and gates reach the tile pins at 397 to 440 ps
+(380 planned, 42.6 ps apart against 30) and the tile's tree adds 232.6 to
+254.8 ps (210), so the die reads 729.6 ps derated and 371.8 ps of derated
+skew with common path removed (``make check-insertion``). The skew is mostly
+the top's own registers and phase counters against the tiles' sinks. The
+fixes are a faster trunk (stronger buffers, the clock wire's RC on M7), a
+shallower tile tree, and the top's sinks balanced to the tiles' sinks through
+the routed tile's timing model. They are not yet built.
+
 ``ring_clk`` enters on the south edge and drives a small separate tree. It is
 asynchronous to ``clk``, and all crossings go through ``txc_sync`` or the
 ring stops' handshakes.
