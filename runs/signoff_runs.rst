@@ -509,3 +509,15 @@ in the views of 0f76dc1. It reads the same with the layout tool's aim off and wi
 ring_clk declared asynchronous in the views session, so its cause is still open. The shift stage
 left the scan ports out, and the ring master's synchronizers take clk only in test mode, so the
 top's shift stage now pads both (``SHIFT_HOLD_WIDE``).
+
+Top, slack on the layout of ede6c78
+-----------------------------------
+
+``--only slack -j 3``, 43 minutes beside the tile's second whole run. With the scan ports and the
+synchronizers' first stages padded at the top, hold in shift at SS and TT and in capture at FF is
+met, and one miss of hold is left, 6 endpoints at FF in shift; setup at SS is +45.7 ps::
+
+    fail hold/shift/FF: -0.004595 ns (at least 0), scan_in[53] to u_tile1/scan_in[3]; 6 of 47337
+         endpoints miss, by 0.01288 ns in all
+    fail min_period/func/SS: -0.027728 ns (at least 0), u_tile0/clk; 6 of 6 endpoints miss
+    figures: period_ns=0.833 setup_slack_ns=0.045723 hold_slack_ns=-0.004595
