@@ -116,7 +116,8 @@ Not checked
 -----------
 
 - The top's whole sign-off run has not run on this layout. Its slack and electrical checks ran on
-  the layout of 47076d7, and its IR, DRC, LVS and the other checks not at all, so the new top
+  the layout of 47076d7 and its slack again on that of ede6c78 (+45.7 ps of setup, -4.6 ps of
+  shift hold at FF on 6 scan port paths), and its IR, DRC, LVS and the other checks not at all, so the new top
   mesh is judged by the power stage's solve alone (``power_grid.rst``).
 - Flat timing of the die on the layout of ede6c78 read -8.0 ps of setup at SS in functional mode
   (+5.8 ps on 47076d7, where FF hold read -9.6 ps at ``l2_wr_data``, whose reference register is a
