@@ -81,6 +81,9 @@ gave them.
    * - tile routed, sign-off (SS setup / FF hold)
      - -10.8 ps / +4.8 ps
      - +14.0 ps / +7.7 ps
+   * - tile sign-off verdict
+     - SIGNOFF OPEN (slack, ir)
+     - SIGNOFF PASS (second run)
    * - tile IR drop, sign-off (VDD / VSS)
      - 0.86% / 0.83%
      - 0.42% / 0.43%
@@ -119,9 +122,9 @@ Not checked
   the layout of 47076d7 and its slack again on that of ede6c78 (+45.7 ps of setup, -4.6 ps of
   shift hold at FF on 6 scan port paths), and its IR, DRC, LVS and the other checks not at all, so the new top
   mesh is judged by the power stage's solve alone (``power_grid.rst``).
-- Flat timing of the die on the layout of ede6c78 read -8.0 ps of setup at SS in functional mode
-  (+5.8 ps on 47076d7, where FF hold read -9.6 ps at ``l2_wr_data``, whose reference register is a
-  tile's). The other modes were stopped when the machine ran out of memory beside the tile's
-  sign-off run, so they have no verdict.
+- Flat timing of the die on the layout of ede6c78 misses setup by 8.0 ps at SS (functional and
+  MBIST) and hold by 7.5 ps at FF (functional, MBIST and capture); shift meets both. The hold
+  misses are at ``l2_wr_data``, whose output delay counts from a tile's register (on 47076d7,
+  -9.6 ps), since the top's registers are clocked earlier than the tiles' sinks.
 - ``make check-ir`` needs the top's sign-off report on the new grid and has not run.
 - The tile views' minimum period (860.7 ps) has no cause yet, see ``signoff_runs.rst``.

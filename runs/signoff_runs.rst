@@ -490,8 +490,19 @@ passes made stale::
              setup_slack_ns=0.014034 hold_slack_ns=0.007746
     SIGNOFF FAIL txc_tile (not signed off): 25 passed; failed: ir, slack, goals
 
-The drop is 0.42% (VDD) and 0.43% (VSS), half of the 0.86% of 0f76dc1. The rows are removed, and
-a second whole run on the same layout started at commit 726afe6 and later.
+The drop is 0.42% (VDD) and 0.43% (VSS), half of the 0.86% of 0f76dc1. The rows are removed.
+
+Tile, layout of commit 47076d7, second run
+------------------------------------------
+
+The same layout (the tile of later builds is the same byte for byte), at commit 14917f9 with the
+stale rows removed, ``-j 10 --record``: 1 hour 34 minutes and 14 GB at most in one process, beside
+the top's build and slack runs for part of it::
+
+    PASS  slack        72 of 72 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        1 of 1 items passed
+    SIGNOFF PASS txc_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Top, slack and electrical on the layout of 47076d7
 --------------------------------------------------
