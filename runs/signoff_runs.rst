@@ -203,9 +203,9 @@ layout tool's model writer, which derives it with the tool's aim at sign-off tim
 probe session on the same routed tile, the model written with that aim off had the same arcs, and
 minimum periods of 761.2 ps (``clk``) and 761.0 ps (``ring_clk``); turning off parts of the aim gave
 968.7 ps and 912.9 ps. Declaring the two clocks asynchronous, or false paths between them, left the
-figure at 1,004.8 ps, so the crossings between the two clocks are not its source. A branch writes the
-views with the aim off (``model-period``); its tile came out the same as main's, its top's DEF did
-not, so it waits for a CI run of its own and the top's slack to be read again on its views.
+figure at 1,004.8 ps, so the crossings between the two clocks are not its source. A trial build
+wrote the views with the aim off; its tile came out the same, its top's DEF did not, so it waited
+for a CI run of its own and the top's slack to be read again on its views.
 
 From commit 4aee4f5 the views are written with that aim off (``flow/views.tcl`` names its stage, and
 the layout settings turn the aim off in it). The rebuilt tile is the same as before, with minimum
