@@ -73,9 +73,11 @@ module txc_lane_tables
 
   // SPECIAL SYMBOL SEARCH
   // The repeat, run and escape symbols are recognised in the loop by their code. After
-  // each load every length of each of them is tried in turn: code = place - offset[L] is
-  // the symbol's code when, aligned to the top of the window, it lies in
-  // [limit[L-1], limit[L]).
+  // each load every length of each of them is tried in turn: place - offset[L] is the
+  // symbol's code modulo 4,096 when, aligned to the top of the window, the code lies in
+  // [limit[L-1], limit[L]). A length holds at most 1,089 codes, so the whole code of up
+  // to 16 bits is first + ((place - offset[L] - first) mod 4,096), where first =
+  // limit[L-1] >> (16 - L) is the first code of the length.
   logic [1:0]  search_special;    // 0 repeat, 1 run, 2 escape
   logic [3:0]  search_length;     // length - 1
   logic        search_active;
@@ -85,7 +87,8 @@ module txc_lane_tables
   logic [1:0]  check_special;
   logic [4:0]  check_length;
   logic        check_active;
-  logic [11:0] check_code;
+  logic [11:0] check_code;        // the code modulo 4,096
+  logic [16:0] check_first;       // first code of the length, right aligned
   logic [16:0] check_low;
   logic [16:0] check_high;
   logic [1:0]  align_special;
@@ -143,21 +146,27 @@ module txc_lane_tables
     check_high <= search_limit;
     if (search_length == 4'd0) begin
       check_low <= 17'd0;
+      check_first <= 17'd0;
     end else begin
       check_low <= check_high;
+      check_first <= check_high >> (4'd15 - search_length);
     end
   end
 
-  // Stage two aligns the code to the top of the window, and stage three tests it against
-  // the interval of that length.
+  // Stage two restores the code's bits above bit 11 and aligns the code to the top of the
+  // window, and stage three tests it against the interval of that length.
+  logic [16:0] whole_code;
+
+  assign whole_code = check_first + {5'd0, check_code - check_first[11:0]};
+
   always_ff @(posedge clk) begin
     align_active <= check_active && !reg_write_valid && !rst;
     align_special <= check_special;
     align_length <= check_length;
     align_low <= check_low;
     align_high <= check_high;
-    aligned <= {5'd0, check_code} << (5'd16 - check_length);
-    narrow <= ({5'd0, check_code} >> check_length) == 17'd0;
+    aligned <= whole_code << (5'd16 - check_length);
+    narrow <= (whole_code >> check_length) == 17'd0;
   end
 
   assign fits = narrow && aligned >= align_low && aligned < align_high;
