@@ -13,8 +13,7 @@ estimate_parasitics -global_routing
 # shift constraints alone, in a session of its own, because constraints and exceptions read into one session stay
 # there when another mode's file is read after them. Every cell that stands is kept, so that only new buffers pad
 # the scan inputs (the tiles' too) and the clock gate enables. Hold at other register and macro inputs, whose
-# checks in the library do not depend on scan_en, stays with the functional repair, and so do the tile's scan
-# ports.
+# checks in the library do not depend on scan_en, stays with the functional repair.
 set kept {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![$inst isDoNotTouch]} {
@@ -35,10 +34,20 @@ foreach pin [all_registers -data_pins] {
   lappend functional_inputs $pin
 }
 set_false_path -hold -to $functional_inputs
-if {!$wide} { set_false_path -hold -from [all_inputs] }
+if {!$wide} {
+  set functional_ports [lsearch -all -inline -not -glob [lmap port [all_inputs] { get_full_name $port }] scan_in*]
+  set_false_path -hold -from [get_ports $functional_ports]
+}
 puts [format "shift hold before the repair: %.1f ps at FF, %.1f ps at SS" [worst_slack -min -corner FF] [worst_slack -min -corner SS]]
 global_route -start_incremental
 repair_timing -hold -hold_margin 10 {*}[tool_options tree_repair_options] {*}[tool_options shift_hold_options]
+
+# SCAN PORTS
+# Paths from the scan input ports then get a margin of 25 ps. Sign-off read the tile's scan_in[43] 4.6 ps worse at
+# FF than the routed flow did, and the top's scan ports into the tiles missed by 4.6 ps at FF, while in shift these
+# paths have most of a phase period of setup slack.
+set_false_path -hold -from [all_registers -clock_pins]
+repair_timing -hold -hold_margin 25 {*}[tool_options tree_repair_options] {*}[tool_options shift_hold_options]
 foreach inst $kept { $inst setDoNotTouch 0 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/6_shift_congestion.rpt
