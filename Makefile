@@ -243,15 +243,16 @@ bench: signoff-design
 # CONTINUOUS INTEGRATION
 # Two heavy runs at most go side by side, as the machine is shared: the mutants beside the layout flow, then the
 # two early sign-off runs. The back end then takes both levels to GDS. The timing and route checks, which hold
-# placed slack and the routed levels' violations and slack to signoff/pending, come last and both run.
+# placed slack and the routed levels' violations and slack to signoff/pending, and the shift entry check of the
+# routed top come last and all run.
 ci: lint signoff-design
 	$(MAKE) -j2 signoff-mutants place-top
 	$(MAKE) -j4 mode-timing
 	$(MAKE) check-floorplan check-floorplan-bad check-macro-straps check-macro-straps-bad equiv
-	$(MAKE) mutant-proofs mutant-proofs-bad
+	$(MAKE) mutant-proofs mutant-proofs-bad check-mode-ports-bad
 	$(MAKE) -j2 early-tile early-top
-	$(MAKE) gds-top
-	$(MAKE) -k check-timing check-route
+	$(MAKE) gds-top views-tile
+	$(MAKE) -k check-timing check-route check-shift-entry check-shift-entry-bad
 
 clean:
 	rm -rf $(FLOW)/txc_tile $(FLOW)/txc_top $(FLOW)/macros

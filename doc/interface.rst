@@ -736,6 +736,11 @@ Test and BIST ports
 ``clk`` at 600 MHz (plan, section Test). The chains connect to ``scan_in`` and
 ``scan_out`` as the port table gives.
 
+``scan_en`` and ``test_mode`` must change only while ``clk`` is stopped, at
+least 1.667 ns after its last rising edge and at least 3.333 ns before its
+next. A change with ``clk`` running is not allowed, because the shift phase
+counters of the seven clock gates could then start or stop on different edges.
+
 ``mbist_en`` is a level. While it is high each tile tests its macros and then
 holds ``mbist_done``. The top raises ``mbist_done`` when all tiles are done
 and ``mbist_fail`` when any tile failed. Both fall when ``mbist_en`` falls.

@@ -771,9 +771,14 @@ gains two pins. The interface specification's widths change with the RTL.
 Shift is staggered in four phases, because the tester supply and the package
 limit the peak shift current to 35% of the scan flops on one edge. A 2-bit
 counter steps every ``clk`` cycle and opens one group of clock gates per
-count. Each gate has its own copy of the counter beside it, and the copies
-count in step because all are held at zero outside shift, so each group shifts at 150 MHz (6.667 ns) and
-the groups are 1.667 ns apart. The gates are ``u_tile_gate0`` to
+count. Each gate has its own copy of the counter beside it. The copies are
+held at zero outside shift, and ``scan_en`` and ``test_mode`` change only
+while ``clk`` is stopped (interface specification, Test and BIST ports), so
+every copy leaves zero on the same edge and they count in step. The change
+reaches the copies through the scan enable tree, up to 1.7 ns at SS, which is
+why the ports are not allowed to change with the clock running. The shift
+entry constraints time both ports to every copy and gate under that rule.
+Each group shifts at 150 MHz (6.667 ns) and the groups are 1.667 ns apart. The gates are ``u_tile_gate0`` to
 ``u_tile_gate5`` and ``u_top_gate``, and their outputs are the generated
 clocks ``shift_ph0`` to ``shift_ph3`` in the shift constraints, so each path
 between phases is timed with its real offset.

@@ -19,7 +19,7 @@ FOUR_STATE_SIMULATION := tools/simulate.sh
 .PHONY: checks checks-routed checks-bad check-vt-mix check-hold-area check-shift-shares check-insertion check-reset-x \
 	check-scan-shift check-scan-shift-tile check-scan-shift-top check-vt-mix-bad check-hold-area-bad \
 	check-shift-shares-bad check-insertion-bad check-reset-x-bad check-scan-shift-bad check-flat-timing \
-	check-flat-timing-bad check-ir check-ir-bad
+	check-flat-timing-bad check-ir check-ir-bad check-shift-entry check-shift-entry-bad check-mode-ports-bad
 
 checks: check-vt-mix check-hold-area check-shift-shares check-insertion check-reset-x check-scan-shift
 
@@ -214,3 +214,43 @@ check-scan-shift-bad: $(CELL_MODELS)/primitives.v
 	$(call expect_failure,$(CHECKS)/bad/scan_shift.log,SCAN SHIFT scan_out\[7\],\
 		$(FOUR_STATE_SIMULATION) $(CHECKS)/bad/scan_shift_files.f txc_tile_scan_shift_tb \
 		+chains=tests/cases/scan_shift/txc_tile_chains.txt)
+
+# SHIFT ENTRY
+# The routed top under the shift entry constraints, setup at SS and hold at FF; see scripts/check_shift_entry.tcl.
+SHIFT_ENTRY := $(CHECKS)/shift_entry
+# shift_entry CORNER SDC REPORT
+shift_entry = CORNER=$(1) DATABASE=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef SDC=$(2) \
+	BLOCK_LIBS=$(TILE_VIEWS)/txc_tile_$(1).lib REPORT=$(3) LAYOUT_HOOK=$(LAYOUT_HOOK) $(LAYOUT) scripts/check_shift_entry.tcl
+
+check-shift-entry: $(TOP)/6_final.odb $(TILE_VIEWS)/txc_tile_SS.lib $(TILE_VIEWS)/txc_tile_FF.lib
+	@mkdir -p $(SHIFT_ENTRY)
+	@status=0; for corner in SS FF; do \
+		log=$(SHIFT_ENTRY)/$$corner.log; \
+		$(call shift_entry,$$corner,constraints/txc_top_shift_entry.sdc,$(SHIFT_ENTRY)/$$corner.txt) > $$log 2>&1 \
+			|| status=1; \
+		grep -E '^FAIL  |^PASS  (SS|FF) ' $$log; \
+		grep -q '^SHIFT ENTRY PASS' $$log || { echo "FAIL  $$corner: no pass in $$log"; status=1; }; \
+	done; exit $$status
+
+# With the mode ports held as case constants, as in the shift constraints, no path is timed; with the ports changing
+# half a period before a rising edge of the running clock, setup misses.
+check-shift-entry-bad: $(TOP)/6_final.odb $(TILE_VIEWS)/txc_tile_SS.lib
+	$(call expect_failure,$(CHECKS)/bad/shift_entry_case.log,^FAIL  scan_en -> .*: no timed path,\
+		$(call shift_entry,SS,constraints/txc_top_shift.sdc,$(CHECKS)/bad/shift_entry_case.txt))
+	$(call expect_failure,$(CHECKS)/bad/shift_entry_running.log,^FAIL  SS setup: [1-9],\
+		$(call shift_entry,SS,tests/cases/shift_entry/running_clock.sdc,$(CHECKS)/bad/shift_entry_running.txt))
+
+# MODE PORT RULE
+# The bench asserts the rule that the shift entry constraints assume. A copy of the bench that changes scan_en and
+# test_mode with clk running must report it, and the bench reports a failure in its log, not in its exit status.
+MODE_PORTS_BAD := $(CHECKS)/mode_ports_bad
+check-mode-ports-bad:
+	@rm -rf $(MODE_PORTS_BAD)
+	@mkdir -p $(MODE_PORTS_BAD)/tb
+	@cp tb/txc_tb.sv $(MODE_PORTS_BAD)/tb/
+	patch -s -p1 -d $(MODE_PORTS_BAD) < tests/cases/mode_ports/running_clock.patch
+	@{ printf '%s\n' $(RTL_FILES); ls tb/models/*.v; printf -- '-v %s\n' $(KIT_RTL_MODELS); \
+		echo $(MODE_PORTS_BAD)/tb/txc_tb.sv; } > $(MODE_PORTS_BAD)/files.f
+	$(call expect_failure,$(CHECKS)/bad/mode_ports.log,BENCH ERROR .*clk rose .* after scan_en or test_mode changed,\
+		sh -c 'timeout 1200 $(FOUR_STATE_SIMULATION) $(MODE_PORTS_BAD)/files.f txc_tb +test=reset_core \
+		| tee $(MODE_PORTS_BAD)/sim.log; grep -q "^BENCH PASS" $(MODE_PORTS_BAD)/sim.log')

@@ -135,12 +135,16 @@ module txc_tb;
   endfunction
 
   // CLOCKS
+  logic clk_stopped = 1'b0;
+
   initial begin
     realtime low_time;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     low_time = $rtoi(clk_period_ns * 500.0) / 1000.0;
     forever begin
-      #(low_time) clk = 1'b1;
+      #(low_time);
+      wait (!clk_stopped);
+      clk = 1'b1;
       #(clk_period_ns - low_time) clk = 1'b0;
     end
   end
@@ -157,6 +161,38 @@ module txc_tb;
   end
 
   always @(posedge clk) cycle = cycle + 1;
+
+  // MODE PORTS
+  // scan_en and test_mode change only while clk is stopped, at least one shift period after its last rising edge
+  // and at least two before its next, so that every copy of the shift phase counter sees the change before the same
+  // edge.
+  localparam realtime SHIFT_PERIOD_NS = 1.66675;
+  realtime last_clk_rise = -1.0e6;
+  realtime last_mode_change = -1.0e6;
+
+  always @(posedge clk) begin
+    if ($realtime - last_mode_change < 2.0 * SHIFT_PERIOD_NS)
+      fail($sformatf("clk rose %.3f ns after scan_en or test_mode changed", $realtime - last_mode_change));
+    last_clk_rise = $realtime;
+  end
+
+  always @(scan_en or test_mode) begin
+    if ($realtime > 0.0) begin
+      if ($realtime - last_clk_rise < SHIFT_PERIOD_NS)
+        fail($sformatf("scan_en or test_mode changed %.3f ns after clk rose", $realtime - last_clk_rise));
+      last_mode_change = $realtime;
+    end
+  end
+
+  task automatic set_mode_ports(input logic test, input logic scan);
+    @(negedge clk);
+    clk_stopped = 1'b1;
+    #(SHIFT_PERIOD_NS + 0.1);
+    test_mode = test;
+    scan_en = scan;
+    #(2.0 * SHIFT_PERIOD_NS + 0.1);
+    clk_stopped = 1'b0;
+  endtask
   always @(posedge ring_clk) ring_cycle = ring_cycle + 1;
 
   // CASE DATA
@@ -1101,8 +1137,7 @@ module txc_tb;
     bytes_out[2] = 8'h00;
     @(negedge clk);
     ring_capture = 1'b1;
-    test_mode = 1'b1;
-    scan_en = 1'b0;
+    set_mode_ports(1'b1, 1'b0);
     repeat (16) @(negedge clk);
 
     sent_cycle = cycle;
@@ -1141,7 +1176,7 @@ module txc_tb;
                  received[2]);
     end
 
-    test_mode = 1'b0;
+    set_mode_ports(1'b0, 1'b0);
     repeat (8) @(posedge ring_clk);
     ring_capture = 1'b0;
     last_progress = cycle;
@@ -1242,12 +1277,11 @@ module txc_tb;
     fork
       assertions_after_scan();
     join_none
-    test_mode = 1'b1;
-    scan_en = 1'b1;
+    set_mode_ports(1'b1, 1'b1);
     repeat (shift_cycles) @(negedge clk);
-    scan_en = 1'b0;
+    set_mode_ports(1'b1, 1'b0);
     repeat (capture_cycles) @(negedge clk);
-    test_mode = 1'b0;
+    set_mode_ports(1'b0, 1'b0);
     repeat (4) @(negedge clk);
     last_progress = cycle;
   endtask

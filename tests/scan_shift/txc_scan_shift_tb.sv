@@ -11,11 +11,21 @@ module txc_scan_shift_tb;
   localparam int REPORT_LIMIT = 20;
 
   // TESTER CLOCK
+  localparam int SHIFT_PERIOD = 1667;
   logic clk;
+  logic clk_stopped = 1'b0;
 
   initial begin
     clk = 1'b0;
-    forever #833 clk = ~clk;
+    forever begin
+      #833;
+      if (clk) begin
+        clk = 1'b0;
+      end else begin
+        wait (!clk_stopped);
+        clk = 1'b1;
+      end
+    end
   end
 
   // DESIGN
@@ -49,6 +59,26 @@ module txc_scan_shift_tb;
     .mbist_done(),
     .mbist_fail()
   );
+
+  // MODE PORTS
+  // scan_en changes only while clk is stopped, at least one shift period after its last rising edge and at least
+  // two before its next.
+  longint last_clk_rise = -1000000;
+  longint last_mode_change = -1000000;
+
+  always @(posedge clk) begin
+    if ($time - last_mode_change < 2 * SHIFT_PERIOD) begin
+      $fatal(1, "SCAN SHIFT clk rose %0d ps after scan_en changed", $time - last_mode_change);
+    end
+    last_clk_rise = $time;
+  end
+
+  always @(scan_en) begin
+    if ($time - last_clk_rise < SHIFT_PERIOD) begin
+      $fatal(1, "SCAN SHIFT scan_en changed %0d ps after clk rose", $time - last_clk_rise);
+    end
+    last_mode_change = $time;
+  end
 
   // CHAIN TABLE
   // One word a port: the chain's flop count times two, plus one when the chain inverts.
@@ -86,8 +116,9 @@ module txc_scan_shift_tb;
   endfunction
 
   // SHIFT
-  // The sequencer counts from phase 0 once scan_en rises, so each group of four tester cycles clocks the west,
-  // centre and east tiles and then the top once each. Inputs change and outputs are read between groups.
+  // The sequencer counts from phase 0 from the first edge after scan_en rises, so each group of four tester cycles
+  // clocks the west, centre and east tiles and then the top once each. Inputs change and outputs are read between
+  // groups.
   int mismatches = 0;
   int checked = 0;
   int first_bad [CHAINS];
@@ -97,13 +128,20 @@ module txc_scan_shift_tb;
   initial begin
     #1;
     repeat (PHASES) @(negedge clk);
+    clk_stopped = 1'b1;
+    #(SHIFT_PERIOD);
     scan_en = 1'b1;
+    #(2 * SHIFT_PERIOD);
     for (int k = 0; k < CHAINS; k++) begin
       first_bad[k] = -1;
     end
     for (int step = 0; step < longest + TAIL; step++) begin
       for (int k = 0; k < CHAINS; k++) begin
         scan_in[k] = pattern(k, step);
+      end
+      if (step == 0) begin
+        #100;
+        clk_stopped = 1'b0;
       end
       repeat (PHASES) @(negedge clk);
       for (int k = 0; k < CHAINS; k++) begin
