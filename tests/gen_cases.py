@@ -855,9 +855,124 @@ def limits(case):
     case.load(code)
     for slice_code in code['slices'] + full_code['slices']:
         case.pool(slice_code)
+
+    # LONG CODES OF THE SPECIAL SYMBOLS
+    # Each file has the repeat, run and escape symbols at one code length. The files load into the
+    # tiles of the full file once its slices are sent. Each load waits for the slice of the one
+    # before, because a header that waits for the builder holds the stream, which the long slices
+    # of tiles 0 to 2 need.
+    case.wait_sent(full['number'])
+    for label, (tile, length, wrap) in enumerate(SPECIAL_FILES, SPECIAL_LABEL):
+        special_code = special_file(case, length, tile, wrap)
+        case.load(special_code)
+        case.pool(special_code['slices'][0], label=label)
+        case.wait_done(label)
     case.wait_sent()
     case.expect_stream_err()
     case.end_segment()
+
+
+# Tile, code length and code form of each file.
+SPECIAL_FILES = ((3, 12, False), (4, 13, True), (5, 14, False), (3, 15, True), (4, 16, False))
+SPECIAL_LABEL = 1
+SPECIAL_WIDTH = 16
+SPECIAL_HEIGHT = 8
+
+
+def chain_lengths(size, symbols, special, length, wrap=False):
+    # One code at each shorter length, then the other symbols at the full length, where the
+    # special symbol takes the last code, as it has the largest value in its table. Without wrap
+    # the table is complete. With wrap the code of length - 12 is left out and three codes share
+    # the full length. The last is then two above a first code that ends in 0xFFE, so its low 12
+    # bits wrap around to zero.
+    shorter = [value for value in range(1, length) if not (wrap and value == length - 12)]
+    if len(symbols) != length or special in symbols:
+        raise ValueError('a chain of length %d needs %d other symbols' % (length, length))
+    lengths = [0] * size
+    for position, symbol in enumerate(symbols):
+        lengths[symbol] = shorter[position] if position < len(shorter) else length
+    lengths[special] = length
+    return lengths
+
+
+def special_symbols(rng, selector_count, history_size, endpoint_count):
+    # 16 x 8 blocks. Four repeats of three prediction symbols, the last over two row pairs, a run
+    # of 8 blocks and an escaped run of 91, each of a selector moved forward to history slot 0.
+    run = selector_count + history_size
+    groups = {0: [('P', 0xFF)], 1: [('P', model.REPEAT_SYMBOL), ('V4', 4)],
+              8: [('P', 0x55)], 9: [('P', model.REPEAT_SYMBOL), ('V4', 0)],
+              12: [('P', 0xFF)], 13: [('P', model.REPEAT_SYMBOL), ('V4', 0)],
+              16: [('P', 0x5F)], 17: [('P', model.REPEAT_SYMBOL), ('V4', 11)],
+              31: [('P', 0xFF)]}
+    first, second, third, fourth, fifth = rng.sample(range(1, selector_count), 5)
+    history = [selector_count + slot for slot in (7, 3, 1, 4, 2)]
+    selectors = {0: [('S', first)], 1: [('S', second)], 2: [('S', third)], 3: [('S', fourth)],
+                 4: [('S', history[0])], 5: [('S', history[1])], 6: [('S', history[2])],
+                 7: [('S', run), ('L', 5)],
+                 15: [('S', fifth)], 16: [('S', history[3])], 17: [('S', history[4])], 18: [('S', history[2])],
+                 19: [('S', run), ('L', model.RUN_ESCAPE), ('V7', 88)]}
+    tail = [first, second, third, fourth, fifth] + history
+    for block in range(110, SPECIAL_WIDTH * SPECIAL_HEIGHT):
+        selectors[block] = [('S', rng.choice(tail))]
+
+    items = []
+    groups_per_row = SPECIAL_WIDTH // 2
+    symbol = 0
+    group_symbols = []
+    for group in range(groups_per_row * SPECIAL_HEIGHT // 2):
+        if group in groups and groups[group][0][1] != model.REPEAT_SYMBOL:
+            symbol = groups[group][0][1]
+        group_symbols.append(symbol)
+    for y in range(SPECIAL_HEIGHT):
+        for x in range(SPECIAL_WIDTH):
+            group = (y // 2) * groups_per_row + x // 2
+            if x % 2 == 0 and y % 2 == 0:
+                items += groups.get(group, [])
+            if (group_symbols[group] >> (2 * (x % 2) + 4 * (y % 2))) & 3 == 3:
+                items.append(('D', rng.randrange(endpoint_count)))
+            items += selectors.get(y * SPECIAL_WIDTH + x, [])
+    return items, [0xFF, 0x55, 0x5F], [5], tail
+
+
+def special_file(case, length, tile, wrap):
+    # Tables 0, 2 and 3 are chains whose longest codes go to the repeat, run and escape symbols.
+    endpoints, selectors, history = 12, 12, 8
+    number = length - 10
+    rng = case.rng
+    items, predictions, run_lengths, selector_symbols = special_symbols(rng, selectors, history, endpoints)
+    run = selectors + history
+    filler_predictions = [value for value in range(256) if value not in predictions]
+    filler_selectors = [value for value in range(run) if value not in selector_symbols]
+    filler_lengths = [value for value in range(model.RUN_ESCAPE) if value not in run_lengths]
+    tables = {}
+    for table, used, fillers, size, special in (
+            (0, predictions, filler_predictions, model.PREDICTION_SYMBOLS, model.REPEAT_SYMBOL),
+            (2, selector_symbols, filler_selectors, run + 1, run),
+            (3, run_lengths, filler_lengths, model.RUN_SYMBOLS, model.RUN_ESCAPE)):
+        chain = used + rng.sample(fillers, length - len(used))
+        tables[table] = chain_lengths(size, chain, special, length, wrap)
+    file = case.file(number, 1 << tile, endpoints, selectors, history, table_lengths=tables)
+    piece = case.symbol_slice(file, SPECIAL_WIDTH, SPECIAL_HEIGHT, items, fmt=length % 2)
+    code = enc.encode_file(file, [piece])
+
+    # The builder's own reading of the tables must give each special symbol the intended length, and
+    # the slice must decode whole.
+    build = model.build_file(code['header_payload'], code['global_payloads'])
+    for table, special in ((0, model.REPEAT_SYMBOL), (2, run), (3, model.RUN_ESCAPE)):
+        code_value, found = model.code_words(build['lengths'][table]).get(special, (0, 0))
+        if found != length:
+            raise RuntimeError('limits: special symbol %d of table %d has a %d-bit code, not %d'
+                               % (special, table, found, length))
+        first = model.canonical(build['lengths'][table])['first_code'][length]
+        if wrap and (code_value % 4096 or first % 4096 != 0xFFE):
+            raise RuntimeError('limits: the %d-bit code %#x of table %d does not wrap from %#x'
+                               % (length, code_value, table, first))
+    result = model.decode_slice(model.tile_state(build), code['slices'][0]['open_payload'],
+                                code['slices'][0]['payloads'])
+    if result['error'] or len(result['blocks']) != SPECIAL_WIDTH * SPECIAL_HEIGHT:
+        raise RuntimeError('limits: the %d-bit special slice stops with class %d after %d blocks'
+                           % (length, result['error'], len(result['blocks'])))
+    return code
 
 
 def deep_selectors(rng, count):
