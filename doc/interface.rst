@@ -336,6 +336,8 @@ Huffman tables" (least significant bit of the first byte first).
    * - 247:240
      - zero
 
+Fields that a word's kind does not use are ignored.
+
 .. list-table:: File header payload
    :header-rows: 1
    :widths: 20 80
@@ -360,7 +362,8 @@ Huffman tables" (least significant bit of the first byte first).
 The global words follow their header directly: the endpoint section, then the
 selector section, then the table section. Each section starts in a new word
 and fills 240 bits a word without gaps, and the unused bits at the end of its
-last word are zero.
+last word are zero. A section may end with whole words of zeros, which are
+ignored.
 
 .. list-table:: Slice open payload
    :header-rows: 1
@@ -587,6 +590,7 @@ stop decides it from the command and its handshake state alone:
   the core domain is free, and then performed. A write that finds the
   handshake busy is neither acknowledged nor performed.
 - An acknowledged write to a read-only or unlisted address changes nothing.
+- A write's address and data bytes pass unchanged.
 - Addresses 0x10 and above, and addresses not listed below, read as 0x00, as
   do the write-only registers.
 
@@ -704,7 +708,8 @@ Tile registers
      - MBIST
      - RO
      - [0] done, [1] fail, [5:2] index of the first failing macro (plan,
-       section Memory BIST)
+       section Memory BIST). It reads 0 while ``mbist_en`` is low, and the
+       index is 0 until a macro fails.
    * - 0x09
      - ERR_CLEAR
      - WO
@@ -743,7 +748,8 @@ counters of the seven clock gates could then start or stop on different edges.
 
 ``mbist_en`` is a level. While it is high each tile tests its macros and then
 holds ``mbist_done``. The top raises ``mbist_done`` when all tiles are done
-and ``mbist_fail`` when any tile failed. Both fall when ``mbist_en`` falls.
+and ``mbist_fail`` when any tile failed. Both fall within three ``clk``
+cycles after ``mbist_en`` falls.
 ``mbist_done`` rises at most 45,000 ``clk`` cycles after ``mbist_en`` rises.
 
 Where requests meet
@@ -825,7 +831,9 @@ Ring and registers
      - A header uses the value TILE_ENABLE holds when the dispatcher examines
        it. A write performed in that same cycle applies to the next header. A
        header accepted on ``stream_in`` 8 ``ring_clk`` cycles or more after
-       the write's data byte has left ``ring_out`` sees the new value.
+       the write's data byte has left ``ring_out`` sees the new value. A
+       header that waits takes the value of the cycle in which it is loaded
+       or dropped, so a write performed during the wait applies to it.
    * - ERR_CLEAR for lane l meets a new error of lane l in the same cycle.
      - The new error wins. LANE_ERR of lane l then holds the new class and a
        count of 1, and its ERR_SUMMARY bit is set.
@@ -858,8 +866,10 @@ Modes and resets
        nothing to the tiles. The
        test overwrites the tables, so afterwards TILES_LOADED is 0, each
        tile's FILE shows valid 0, and a slice open before the next file
-       header is a NO_FILE error. Raised with traffic in flight, the outcome
-       is undefined until the next core reset.
+       header is a NO_FILE error. A load in progress is lost without an
+       error, and its remaining global words are still taken as global words.
+       Raised with traffic in flight, the outcome is undefined until the next
+       core reset.
    * - A transfer meets the cycle in which a reset takes effect.
      - The readies, credits and valids of the reset domain drop from
        synchronizer stage 2, one cycle before its logic resets at stage 3, so
@@ -883,4 +893,6 @@ Modes and resets
        unchanged), because an older copy could be stale by any time, and it
        may refuse writes while its write handshake settles. Every access is
        served from the 16th rising edge of ``ring_clk`` after ``ring_rst_n``
-       rises. Stream, feed and L2 traffic go on unaffected.
+       rises. The master starts no packet before the fifth rising edge of
+       ``ring_clk`` after ``ring_rst_n`` rises. Stream, feed and L2 traffic go
+       on unaffected.

@@ -281,6 +281,8 @@ The stream stalls (``stream_in_ready`` low) only while:
   earlier,
 - the builder is not ready for the next global word, or a feed bus cycle
   goes to the builder's table writes,
+- the dispatcher evaluates a slice open of a free tag (two cycles) or a file
+  header (one cycle),
 - ``mbist_en`` is high or the core reset is in effect.
 
 Tables
@@ -293,13 +295,15 @@ tables". It writes the endpoint and selector rows up to the count rounded up
 to four entries (entries past the count are zero), the lane table rows, one
 symbol map place for each coded symbol, and finally the tile's file number.
 It always takes all the global words that the header announces, also after
-an error.
+an error. A rejected file ends with FILE_SET valid 0.
 
 Supported maxima
 ----------------
 
-A file outside these bounds is rejected with TABLE_ERROR. A slice table with
-no symbols is accepted, and any code read from it is invalid.
+A file outside these bounds is rejected with TABLE_ERROR, and so is a section
+that the format description does not allow (code length coding, codebooks,
+tables). Tables 1 to 3 may have no symbols, and any code read from such a
+table is invalid. Table 0 has a symbol count of 257.
 
 .. list-table::
    :header-rows: 1
@@ -394,9 +398,9 @@ word and bits 11:8 the field, which gives 11 x 256 = 2,816 places for the
 per-length offset, offset[L] = (base_t + first_rank[L] - first_code[L]) mod
 4,096, to w >> (16 - L) and takes the sum modulo 4,096 as the place. The macro
 has no write mask, so the lane loads its map by read-modify-write and the top
-spaces map writes to one tile at least 2 cycles apart. Loading the largest
-tables therefore takes at least 2 x 2,434 cycles for the maps, and the
-codebook rows add 512, about 5,400 cycles or 4.5 us.
+spaces map writes to one tile at least 2 cycles apart, so the maps of the
+largest tables alone take 2 x 2,434 cycles. From the file header to
+TILES_LOADED the largest tables take about 17,700 cycles (14.7 us).
 
 Slice decoding
 ==============
@@ -421,7 +425,7 @@ Bits and counts
   VLC(7).
 - The counters cover a whole slice: 512 x 512 = 262,144 groups for the repeat
   count and 1,048,576 blocks for the run. The value of a count decides, not the
-  number of its chunks.
+  number of its chunks. Every chunk is read, also past 32 value bits.
 
 Block order
 -----------
@@ -573,9 +577,17 @@ of different lanes and tiles leave in any order.
 Throughput
 ==========
 
-The peak is 24 lanes at one block in four cycles, 6 blocks (48 bytes) a cycle,
-which is 6,000 blocks per 1,000 cycles. Our goal for the workload run is at
-least 5,700 (95%).
+A lane takes at most four cycles a block, and fewer where runs, repeats and
+short codes remove symbols (about 3.9 cycles for all-delta slices with long
+codes and about 2.9 for mixed content). The 24 lanes therefore make at least
+6,000 blocks per 1,000 cycles while they are fed, and at most what ``l2_wr``
+takes, one line of eight blocks a cycle or 8,000 blocks per 1,000 cycles. Our
+goal for the workload run is at least 5,700 (95% of the four-cycle rate). The
+workload run loads three files into two tiles each and then sends 66 slices of
+16 to 64 by 8 to 20 blocks (30,944 blocks, mostly mixed content, every fourth
+slice BC4, 11.4 bits a block), and it counts the blocks written from the cycle
+in which 24 of its slices are open at once to the cycle in which its last
+slice opens.
 
 Lane
 ----
@@ -612,13 +624,15 @@ selector runs, so conflicts are rare. The tile counts them for the workload.
 Output and stream
 -----------------
 
-A tile makes at most one block a cycle, one line in eight cycles, and a line
-takes four beats on its line port, so the port is at most half busy. Six tiles
-make at most 0.75 lines a cycle against one line a cycle at ``l2_wr``.
+A line takes four beats on its tile's line port. At four cycles a block a
+tile makes one block a cycle and its port is half busy, and at 2.9 cycles a
+block it makes 1.4 blocks a cycle and the port is 69% busy. Six tiles at that
+rate would make 1.03 lines a cycle, so ``l2_wr`` at one line a cycle can be the
+limit, and ``l2_wr_ready`` then holds the tiles back.
 
-The stream carries one 240-bit payload a cycle. At peak the six tiles consume
-6 b bits a cycle for b bits a block, so the stream keeps up with the peak for
-a mean of up to 40 bits a block. One lane can take a word every 4 cycles,
+The stream carries one 240-bit payload a cycle. At the ``l2_wr`` limit the six
+tiles consume 8 b bits a cycle for b bits a block, so the stream keeps up for a
+mean of up to 30 bits a block. One lane can take a word every 4 cycles,
 60 bits a cycle, far more than it needs. Twelve FIFO words hold 2,880 bits,
 which at 32 bits a block is 90 blocks or 360 cycles of decoding.
 
