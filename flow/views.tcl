@@ -20,6 +20,26 @@ read_spef $results/6_final.spef
 # TIMING MODEL
 # The model keeps the scan paths for the top's test modes, so scan_en and test_mode are left free here.
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# RING REGISTERS
+# With test_mode free, clk also reaches the ring stop's registers through the ring clock mux, as it does in the test
+# modes, and the ring's own paths among them (about 1.1 ns at SS) would set the clock pin's minimum period, which the
+# top checks against 833 ps in functional mode. Those paths are clocked by clk only when test_mode is 1, where the
+# tile's own capture mode times them at 6,667 ps, so clk-to-clk paths into those registers are left out of the
+# model here. The case analysis below proves that, with test_mode at 0 as in the functional and MBIST modes, clk
+# reaches none of them. The exception names internal pins only, so it changes no arc of the model.
+set ring_clock_pins [all_registers -clock ring_clk -clock_pins]
+if {[llength $ring_clock_pins] == 0} { error "views: ring_clk reaches no register" }
+set_case_analysis 0 [get_ports test_mode]
+foreach pin $ring_clock_pins {
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {$clocks ne "ring_clk"} {
+    error "views: with test_mode at 0 the ring register pin [get_full_name $pin] is clocked by {$clocks}"
+  }
+}
+unset_case_analysis [get_ports test_mode]
+set_false_path -setup -from [get_clocks clk] -through [all_registers -clock ring_clk -data_pins] -to [get_clocks clk]
+puts "views: [llength $ring_clock_pins] ring registers, each clocked by ring_clk alone with test_mode at 0"
 write_timing_model -library_name txc_tile_$corner -cell_name txc_tile $views/txc_tile_$corner.lib
 
 # ABSTRACT
