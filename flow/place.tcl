@@ -15,7 +15,29 @@ source flow/scan_stitch.tcl
 # PORT BUFFERS
 # Every input and output port gets a buffer of its own beside its pin, so that no port drives or is driven by the
 # logic directly. Without them 58 of the tile's output ports met their logic unbuffered.
+proc port_net_cells {port} {
+  set net [[ord::get_db_block] findNet $port]
+  if {$net eq "NULL"} { return {} }
+  return [lmap iterm [$net getITerms] { $iterm getInst }]
+}
+set ports [lmap port [concat [all_inputs -no_clocks] [all_outputs]] { get_full_name $port }]
+set cells_before [dict create]
+foreach port $ports { foreach cell [port_net_cells $port] { dict set cells_before [$cell getName] 1 } }
 buffer_ports -inputs -outputs
+# The repairs that follow may remove buffers, and the tile's setup repair once took the one of feed_valid away,
+# which left the port on an AND gate. Each buffer that buffer_ports has just placed is therefore kept as it stands,
+# for every stage.
+set port_buffers {}
+set buffered_ports {}
+foreach port $ports {
+  set cells [port_net_cells $port]
+  if {[llength $cells] == 1 && ![dict exists $cells_before [[lindex $cells 0] getName]]} {
+    lappend port_buffers [lindex $cells 0]
+    lappend buffered_ports $port
+  }
+}
+foreach buffer $port_buffers { $buffer setDoNotTouch 1 }
+puts "port buffers kept: [llength $port_buffers]"
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
@@ -28,6 +50,12 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement
+set unbuffered {}
+foreach port $buffered_ports {
+  set cells [port_net_cells $port]
+  if {[llength $cells] != 1 || [lsearch -exact $port_buffers [lindex $cells 0]] < 0} { lappend unbuffered $port }
+}
+if {[llength $unbuffered]} { error "ports without a buffer of their own after placement: $unbuffered" }
 
 # TIMING
 estimate_parasitics -placement
