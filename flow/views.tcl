@@ -21,6 +21,23 @@ read_spef $results/6_final.spef
 # The model keeps the scan paths for the top's test modes, so scan_en and test_mode are left free here.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# RING INPUTS
+# The top's shift constraints cut the paths into the tiles' ring inputs. That holds because every register that
+# those inputs reach is a scan flop whose SE is at 1 with scan_en and test_mode at 1, so it captures its scan input.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+set ring_input_ends [get_fanout -from [get_ports {ring_in_valid ring_in_data*}] -endpoints_only -flat]
+if {[llength $ring_input_ends] == 0} { error "views: the ring inputs reach no register" }
+foreach pin $ring_input_ends {
+  set cell [get_cells -of_objects $pin]
+  set scan_enable [get_pins -quiet -of_objects $cell -filter "lib_pin_name == SE"]
+  if {[get_property $pin lib_pin_name] ne "D" || [llength $scan_enable] != 1
+      || [sta::pin_sim_logic_value $scan_enable] ne "1"} {
+    error "views: the ring inputs reach [get_full_name $pin], which is not the data pin of a scan flop in shift"
+  }
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+puts "views: the ring inputs reach [llength $ring_input_ends] data pins, each of a scan flop in shift"
+
 # RING REGISTERS
 # With test_mode free, clk also reaches the ring stop's registers through the ring clock mux, as it does in the test
 # modes, and the ring's own paths among them (about 1.1 ns at SS) would set the clock pin's minimum period, which the
