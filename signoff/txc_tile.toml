@@ -165,12 +165,6 @@ from = ["u_ring_stop.write_addr_q", "u_ring_stop.write_data_q", "u_ring_stop.hol
 reason = "held while the synchronized request or acknowledge that qualifies them is pending"
 
 [[crossing]]
-scheme = "other"
-from = ["u_ring_stop.shadow_q"]
-to = ["scan_out"]
-reason = "the last flop of a scan chain drives scan_out, which carries data only in shift mode, when the ring stop runs on clk"
-
-[[crossing]]
 scheme = "static"
 from = ["tile_id"]
 reason = "tied to the tile's number at the top and never changes"
