@@ -21,16 +21,23 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend kept $inst
   }
 }
-# At the top (SHIFT_HOLD_WIDE) the repair also pads the paths from the scan ports and the first stage of each
-# synchronizer, whose data pins take clk in test mode where their source runs on ring_clk in functional mode.
-# Sign-off of the top read scan_in[62] into u_tile1 46.3 ps short of hold at FF in shift, and the ring master's
-# synchronizer 11.1 ps short in capture.
+# At the top (SHIFT_HOLD_WIDE) the repair also pads the paths from the scan ports, the first stage of each
+# synchronizer and the registers that ring_clk reaches: their data pins take clk in test mode where their source
+# runs on the other clock in functional mode, so no functional repair sees them. Sign-off of the top read
+# scan_in[62] into u_tile1 46.3 ps short of hold at FF in shift, the ring master's synchronizer 11.1 ps short in
+# capture, and its shadow registers behind their own ring clock tree 15.9 ps short in capture and shift.
 set wide [expr {[info exists ::env(SHIFT_HOLD_WIDE)] && $::env(SHIFT_HOLD_WIDE)}]
+set ring_inputs [dict create]
+if {$wide} {
+  foreach pin [all_registers -clock ring_clk -data_pins] { dict set ring_inputs [get_full_name $pin] 1 }
+  if {[dict size $ring_inputs] == 0} { error "shift hold: ring_clk reaches no register" }
+}
 set functional_inputs {}
 foreach pin [all_registers -data_pins] {
   set name [get_full_name $pin]
   if {[regexp {/(SI|ENA|scan_in\[[0-9]+\])$} $name]} continue
   if {$wide && [regexp {sync_stage1[^/]*/D$} $name]} continue
+  if {[dict exists $ring_inputs $name]} continue
   lappend functional_inputs $pin
 }
 set_false_path -hold -to $functional_inputs
