@@ -21,17 +21,15 @@ proc port_net_cells {port} {
   return [lmap iterm [$net getITerms] { $iterm getInst }]
 }
 set ports [lmap port [concat [all_inputs -no_clocks] [all_outputs]] { get_full_name $port }]
-set cells_before [dict create]
-foreach port $ports { foreach cell [port_net_cells $port] { dict set cells_before [$cell getName] 1 } }
 buffer_ports -inputs -outputs
-# The repairs that follow may remove buffers, and the tile's setup repair once took the one of feed_valid away,
-# which left the port on an AND gate. Each buffer that buffer_ports has just placed is therefore kept as it stands,
-# for every stage.
+# The repairs that follow may remove buffers: the tile's setup repair once removed the one of feed_valid, which the
+# timing-driven placement had put there and buffer_ports therefore left alone, and the port then met an AND gate.
+# Each port's own buffer, whichever step placed it, is therefore kept as it stands, for every stage.
 set port_buffers {}
 set buffered_ports {}
 foreach port $ports {
   set cells [port_net_cells $port]
-  if {[llength $cells] == 1 && ![dict exists $cells_before [[lindex $cells 0] getName]]} {
+  if {[llength $cells] == 1 && [string match BUF* [[[lindex $cells 0] getMaster] getName]]} {
     lappend port_buffers [lindex $cells 0]
     lappend buffered_ports $port
   }

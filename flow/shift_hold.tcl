@@ -47,12 +47,15 @@ if {!$wide} {
 }
 puts [format "shift hold before the repair: %.1f ps at FF, %.1f ps at SS" [worst_slack -min -corner FF] [worst_slack -min -corner SS]]
 global_route -start_incremental
-repair_timing -hold -hold_margin 10 {*}[tool_options tree_repair_options] {*}[tool_options shift_hold_options]
+# The margin is 25 ps, as for the scan ports below: sign-off of the tile read the ring stop's hold_q into the SI of
+# its shadow registers 2.2 ps short at FF, behind the ring clock mux, where this repair had aimed at 10 ps on global
+# routes.
+repair_timing -hold -hold_margin 25 {*}[tool_options tree_repair_options] {*}[tool_options shift_hold_options]
 
 # SCAN PORTS
-# Paths from the scan input ports then get a margin of 25 ps. Sign-off read the tile's scan_in[43] 4.6 ps worse at
-# FF than the routed flow did, and the top's scan ports into the tiles missed by 4.6 ps at FF, while in shift these
-# paths have most of a phase period of setup slack.
+# Paths from the scan input ports then get a margin of 25 ps as well. Sign-off read the tile's scan_in[43] 4.6 ps
+# worse at FF than the routed flow did, and the top's scan ports into the tiles missed by 4.6 ps at FF, while in
+# shift these paths have most of a phase period of setup slack.
 set_false_path -hold -from [all_registers -clock_pins]
 repair_timing -hold -hold_margin 25 {*}[tool_options tree_repair_options] {*}[tool_options shift_hold_options]
 foreach inst $kept { $inst setDoNotTouch 0 }
