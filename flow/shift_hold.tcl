@@ -21,30 +21,44 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend kept $inst
   }
 }
-# At the top (SHIFT_HOLD_WIDE) the repair also pads the paths from the scan ports, the first stage of each
-# synchronizer and the registers that ring_clk reaches: their data pins take clk in test mode where their source
-# runs on the other clock in functional mode, so no functional repair sees them. Sign-off of the top read
-# scan_in[62] into u_tile1 46.3 ps short of hold at FF in shift, the ring master's synchronizer 11.1 ps short in
-# capture, and its shadow registers behind their own ring clock tree 15.9 ps short in capture and shift.
+# The repair also pads the data pins of the registers behind the ring clock mux: in test mode they take clk where
+# their sources run on the other clock in functional mode, so no functional repair sees them. Sign-off read the
+# ring master's shadow registers 15.9 ps short of hold at FF in capture and shift, and the tile's ring stop from
+# tile_id 3.8 ps short. At the top (SHIFT_HOLD_WIDE) it also pads the paths from the scan ports and the first stage
+# of each synchronizer: sign-off of the top read scan_in[62] into u_tile1 46.3 ps short of hold at FF in shift,
+# and the ring master's synchronizer 11.1 ps short in capture.
 set wide [expr {[info exists ::env(SHIFT_HOLD_WIDE)] && $::env(SHIFT_HOLD_WIDE)}]
-set ring_inputs [dict create]
-if {$wide} {
-  foreach pin [all_registers -clock ring_clk -data_pins] { dict set ring_inputs [get_full_name $pin] 1 }
-  if {[dict size $ring_inputs] == 0} { error "shift hold: ring_clk reaches no register" }
+set ring_muxes [get_cells -quiet *u_ring_clock_mux.u_mux]
+if {[llength $ring_muxes] != 1} { error "shift hold: [llength $ring_muxes] ring clock muxes, 1 expected" }
+set ring_inputs {}
+foreach pin [get_fanout -from [get_pins -of_objects $ring_muxes -filter "direction == output"] -endpoints_only -flat] {
+  if {[get_property $pin is_register_clock]} {
+    lappend ring_inputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == D"]
+  }
 }
+if {[llength $ring_inputs] == 0} { error "shift hold: the ring clock mux clocks no register" }
+set ring_names [dict create]
+foreach pin $ring_inputs { dict set ring_names [get_full_name $pin] 1 }
+set scan_inputs {}
 set functional_inputs {}
 foreach pin [all_registers -data_pins] {
   set name [get_full_name $pin]
-  if {[regexp {/(SI|ENA|scan_in\[[0-9]+\])$} $name]} continue
+  if {[regexp {/(SI|ENA|scan_in\[[0-9]+\])$} $name]} {
+    lappend scan_inputs $pin
+    continue
+  }
   if {$wide && [regexp {sync_stage1[^/]*/D$} $name]} continue
-  if {[dict exists $ring_inputs $name]} continue
+  if {[dict exists $ring_names $name]} continue
   lappend functional_inputs $pin
 }
 set_false_path -hold -to $functional_inputs
 if {!$wide} {
+  # The functional ports' paths stay with the functional repair, but for those into the ring registers.
   set functional_ports [lsearch -all -inline -not -glob [lmap port [all_inputs] { get_full_name $port }] scan_in*]
-  set_false_path -hold -from [get_ports $functional_ports]
+  set_false_path -hold -from [get_ports $functional_ports] -to $scan_inputs
+  set_false_path -hold -from [get_ports $functional_ports] -to [all_outputs]
 }
+puts "shift hold: [llength $ring_inputs] registers behind the ring clock mux"
 puts [format "shift hold before the repair: %.1f ps at FF, %.1f ps at SS" [worst_slack -min -corner FF] [worst_slack -min -corner SS]]
 global_route -start_incremental
 # The margin is 25 ps, as for the scan ports below: sign-off of the tile read the ring stop's hold_q into the SI of
