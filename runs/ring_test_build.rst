@@ -113,3 +113,35 @@ global routes. On global routes the path read over 30 ps, so neither touched it,
 at +7.4 and +6.9 ps routed. The path has over 600 ps of setup at SS, so a hold repair after
 routing will mend it; the three rows stand in ``signoff/pending`` until then, and the top's
 layout is that of 34117a6 again.
+
+Last build and the tile's sign-off
+----------------------------------
+
+The tile's whole run on the build of 34117a6 (44 minutes) passed every check but slack::
+
+    fail hold/shift/FF and hold/capture/FF: -0.003804 ns, tile_id[0] to
+         u_ring_stop.addressed_q/D; 2 of 49788 endpoints miss
+
+In the test modes the ring stop's registers take ``clk`` through the ring clock mux, and the
+tile's shift stage had cut every path from a functional port, ``tile_id`` among them. Since
+5eba712 the stage finds the registers behind the ring clock mux from the mux's fan-out (168 in the
+tile, 182 at the top) and pads their data pins at both levels, from the functional ports too.
+
+The tile's whole run on the build of 5eba712 (``make signoff-tile``, ``-j 10 --record``, 44
+minutes, beside the project's routed checks)::
+
+    PASS  slack        72 of 72 items passed (setup +9.7 ps at SS, hold +7.4 ps at FF)
+    PASS  ir           drop/VDD 0.42 %, drop/VSS 0.42 % (at most 0.6)
+    PASS  mutants      2 of 2 items passed; survivors 11, 16, 21 and 26 noted
+    SIGNOFF PASS txc_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv``: cell area 19,285 um2 (18,539 before the 25 ps shift
+margin), outline 49,635 um2, power 72.4 mW. The four surviving mutants (``txc_tile.sv:608``
+address 0x9 stuck at 1 in the ERR_CLEAR decode, ``txc_ring_stop.sv:65`` ``addressed_q``
+inverted, ``txc_line_arbiter.sv:78`` bit 3 of the eligibility mask stuck at 1,
+``txc_huffman_decoder.sv:629`` ``held_delta`` inverted) have no test that catches them yet.
+
+The project's routed checks on 5eba712: SLVT 7.1% of the die's 900,728 cells, hold buffers
+5.47% of its cell area (tile 5.62%: the shift stage's 25 ps margin put 14,143 buffers into the
+tile), shift edge shares 28.8% at most, scan shift through all 342 chains, shift entry +2,000.2 ps
+setup and +1,663.5 ps hold.
