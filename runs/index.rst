@@ -496,3 +496,4 @@ Records
 - ``power_grid.rst``: the top's drop, where the solver draws each tile's current, and a denser mesh and pin pieces tried on the power stage.
 - ``flow_timing_aim.rst``: why the flow's routed timing of the tile read 56 ps worse than sign-off's, and the aim that now reads within 8 ps of it near the failing line.
 - ``closure_build.rst``: the build whose flow aims at sign-off's timing, with the feed decoder's fields loaded in every cycle, the tile at 63%, the edge straps and the test-mode repairs.
+- ``ring_test_build.rst``: the special symbol and shift entry fixes, the tiles' minimum period, and the test-mode hold and port buffer faults that the sign-off runs of their builds found.

@@ -145,3 +145,19 @@ The project's routed checks on 5eba712: SLVT 7.1% of the die's 900,728 cells, ho
 5.47% of its cell area (tile 5.62%: the shift stage's 25 ps margin put 14,143 buffers into the
 tile), shift edge shares 28.8% at most, scan shift through all 342 chains, shift entry +2,000.2 ps
 setup and +1,663.5 ps hold.
+
+The top's ``--only slack,electrical,levels,power,ir`` on 5eba712 (``-j 10``, 29 minutes)::
+
+    PASS  power        4 of 4 items passed (476.1 mW on the workload)
+    PASS  electrical   25 of 25 items passed
+    FAIL  slack        68 of 72 items passed; setup +16.3 ps at SS
+          hold/func/FF, capture/FF, mbist/FF: -0.000701 ns, u_dispatcher.feed_data[193] to
+          u_tile0/feed_data[193]; 2 of 47080 endpoints
+          hold/shift/FF: -0.00289 ns, scan_in[0] to u_tile0/scan_in[0]; 1 of 47283 endpoints
+    FAIL  ir           drop/VDD 1.5241 %, drop/VSS 1.8622 % (at most 1.8), 11.7 mV at
+          clkbuf_6_6__f__023813_ (122.958, 245.7)
+    PASS  levels       build/signoff/txc_tile/report.json says PASS
+
+The feed port miss moved to tile 0, the west tile whose clock pin arrives latest (500 ps nominal
+against 398 ps for the centre tiles, ``make check-insertion``). The top's whole run did not start
+in this build; the misses stand in ``signoff/pending``.
