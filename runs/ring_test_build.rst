@@ -23,6 +23,12 @@ a length in tiles 3 to 5, and uses each in a slice with its count. With the lane
 the bench fails: the 13-bit slice stops the lane and 63 lines are never written. With those of
 6732def it passes, and the run takes 34,877 cycles in place of 26,098.
 
+Weaknesses of that test: each special symbol always has the last code of its length; the three
+symbols share one length in each file, so a repeat that fails can hide the run and escape; the
+generator builds the canonical codes with the same function as the stream encoder; the model it
+checks against assumes the builder's pool order; and the simulator exits 0 on ``BENCH FAIL``, so
+the bench's own verdict line must be read.
+
 Shift entry
 -----------
 
