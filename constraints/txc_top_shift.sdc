@@ -74,13 +74,6 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks {clk shift_ph0 shift
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks {clk shift_ph0 shift_ph1 shift_ph2 shift_ph3}]
 set_false_path -hold -from [get_clocks {clk shift_ph0 shift_ph1 shift_ph2 shift_ph3}] -to [get_clocks ring_clk]
 
-# RING INPUTS OF THE TILES
-# Every register behind a tile's ring inputs is a scan flop whose SE scan_en holds at 1 in this mode, as the
-# tile's views session proves, so those registers capture their scan inputs and the ring carries nothing into a
-# tile. The tiles' functional arcs would otherwise time the ring's hops, which have ten clk periods in functional
-# mode, in one: a tile's ring output on one phase reached the next tile's ring input on the following phase in
-# 1.73 ns at SS. Capture mode, where the ring does carry data, times the same hops on one clk.
-set_false_path -through [get_pins {u_tile*/ring_in_valid u_tile*/ring_in_data*}]
 # RESETS
 # Both resets are asynchronous at the pins and go only to the local synchronizers of the top and of every tile,
 # and neither has a hold check. The core reset is bounded to two core periods. In the test modes the ring stops run

@@ -22,8 +22,9 @@ read_spef $results/6_final.spef
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # RING INPUTS
-# The top's shift constraints cut the paths into the tiles' ring inputs. That holds because every register that
-# those inputs reach is a scan flop whose SE is at 1 with scan_en and test_mode at 1, so it captures its scan input.
+# In shift mode the tiles' ring inputs carry no data: every register that they reach is a scan flop whose SE is at
+# 1 with scan_en and test_mode at 1, so it captures its scan input. A cut of those paths in the top's shift
+# constraints rests on this.
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 set ring_input_ends [get_fanout -from [get_ports {ring_in_valid ring_in_data*}] -endpoints_only -flat]
 if {[llength $ring_input_ends] == 0} { error "views: the ring inputs reach no register" }

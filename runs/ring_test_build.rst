@@ -167,3 +167,15 @@ The top's ``--only slack,electrical,levels,power,ir`` on 5eba712 (``-j 10``, 29 
 The feed port miss moved to tile 0, the west tile whose clock pin arrives latest (500 ps nominal
 against 398 ps for the centre tiles, ``make check-insertion``). The top's whole run did not start
 in this build; the misses stand in ``signoff/pending``.
+
+The cut of the ring inputs in shift
+-----------------------------------
+
+A clean-clone CI run on 3d50cfa failed in the early sign-off run of the placed top. The cut
+through the tiles' ring inputs overrode the bound to and from ``ring_clk`` (``constrained``) and
+left the phase clocks no hold path of their own (``exceptions``). Narrowed to setup between the
+phase clocks it still failed there, as an exception that matches no path, since the placed tile's
+abstract gives those pins no path between phase clocks. The cut is taken out again: the shift
+constraints are those of 4534a95, and ``txc_top:slack:setup/shift/SS`` stands in
+``signoff/pending`` with the 266.4 ps miss. The top's slack above was read with the cut in place,
+and flat shift timing read +98.3 ps with it and -261.3 ps without it.
