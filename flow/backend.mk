@@ -61,7 +61,16 @@ TOP_SHIFT_ENV := $(subst SDC=constraints/txc_top_func.sdc,SDC=constraints/txc_to
 $(eval $(call layout_stage,$(TOP),6_shift,flow/shift_hold.tcl,$(TOP)/6_groute.odb,$(TOP_SHIFT_ENV),\
 	constraints/txc_top_shift.sdc $(TOP_BACKEND_INPUTS)))
 $(eval $(call layout_stage,$(TOP),6_route,flow/route.tcl,$(TOP)/6_shift.odb,$(TOP_BACKEND_ENV),$(TOP_BACKEND_INPUTS)))
-$(eval $(call layout_stage,$(TOP),6_final,flow/finish.tcl,$(TOP)/6_route.odb,$(TOP_BACKEND_ENV),$(TOP_BACKEND_INPUTS)))
+# Hold at the tiles' pins after routing, a scripted change of the routed database: first with the functional
+# constraints (capture and MBIST time the same paths on the same clock), then with the shift constraints alone, in a
+# session of its own.
+ECO_HOLD_MARGIN := 20
+$(eval $(call layout_stage,$(TOP),6_eco_func,flow/eco_hold.tcl,$(TOP)/6_route.odb,\
+	ECO_INPUT=6_route ECO_OUTPUT=6_eco_func ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(TOP_BACKEND_ENV),$(TOP_BACKEND_INPUTS)))
+$(eval $(call layout_stage,$(TOP),6_eco_shift,flow/eco_hold.tcl,$(TOP)/6_eco_func.odb,\
+	ECO_INPUT=6_eco_func ECO_OUTPUT=6_eco_shift ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(subst SDC=constraints/txc_top_func.sdc,SDC=constraints/txc_top_shift.sdc,$(TOP_BACKEND_ENV)),\
+	constraints/txc_top_shift.sdc $(TOP_BACKEND_INPUTS)))
+$(eval $(call layout_stage,$(TOP),6_final,flow/finish.tcl,$(TOP)/6_eco_shift.odb,FINISH_INPUT=6_eco_shift $(TOP_BACKEND_ENV),$(TOP_BACKEND_INPUTS)))
 
 cts-top: $(TOP)/5_cts.odb
 route-top: $(TOP)/6_route.odb

@@ -1,5 +1,6 @@
 source flow/corners.tcl
-read_stage_corners 6_route 1
+# The routed database, or the top's after its hold changes (FINISH_INPUT).
+read_stage_corners [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "6_route"}] 1
 
 # FILLERS
 # Each threshold's cells sit in their own implant, so every flavour brings its own fillers. Decap cells fill the

@@ -7,6 +7,38 @@ set_dont_use $dont_use_cells
 global_route -congestion_report_file $results/6_shift_congestion.rpt
 estimate_parasitics -global_routing
 
+# RING HOPS IN SHIFT
+# At the top (SHIFT_HOLD_WIDE), the wires from one tile's ring outputs to the next tile's ring inputs are timed in
+# shift mode from one phase to the next, one clk period, where the functional mode gives them a ring period of ten.
+# The functional repair built them of the weakest buffers; sign-off read u_tile0/ring_out_valid into
+# u_tile1/ring_in_valid 266.4 ps short in shift at SS. Only the cells between ring outputs and ring inputs may change
+# here, sized or buffered for setup in the shift constraints, with the margin of 30 ps that the top's setup
+# repair keeps elsewhere.
+set wide [expr {[info exists ::env(SHIFT_HOLD_WIDE)] && $::env(SHIFT_HOLD_WIDE)}]
+if {$wide} {
+  set hop_inputs [get_pins -quiet {u_tile*/ring_in_valid u_tile*/ring_in_data*}]
+  if {[llength $hop_inputs] == 0} { error "shift stage: no ring input pin of a tile" }
+  set hop_cells [dict create]
+  foreach cell [get_fanin -to $hop_inputs -only_cells -flat] {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    if {[get_property [get_cells [get_full_name $cell]] is_sequential]} continue
+    dict set hop_cells [$inst getName] $inst
+  }
+  set frozen {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $hop_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend frozen $inst
+    }
+  }
+  puts [format "shift ring hops: %d cells between tiles, setup %.1f ps at SS before" [dict size $hop_cells] \
+    [worst_slack -max -corner SS]]
+  repair_timing -setup -setup_margin 30 {*}[tool_options tree_repair_options]
+  foreach inst $frozen { $inst setDoNotTouch 0 }
+  puts [format "shift ring hops: setup %.1f ps at SS after" [worst_slack -max -corner SS]]
+}
+
 # SHIFT HOLD
 # In shift mode every register of a level takes one phase clock, so scan paths within a level can miss hold where
 # the functional repair never looks (the ring master's SI pins at -45.8 ps at FF in sign-off). This stage reads the
@@ -27,7 +59,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 # tile_id 3.8 ps short. At the top (SHIFT_HOLD_WIDE) it also pads the paths from the scan ports and the first stage
 # of each synchronizer: sign-off of the top read scan_in[62] into u_tile1 46.3 ps short of hold at FF in shift,
 # and the ring master's synchronizer 11.1 ps short in capture.
-set wide [expr {[info exists ::env(SHIFT_HOLD_WIDE)] && $::env(SHIFT_HOLD_WIDE)}]
 set ring_muxes [get_cells -quiet *u_ring_clock_mux.u_mux]
 if {[llength $ring_muxes] != 1} { error "shift hold: [llength $ring_muxes] ring clock muxes, 1 expected" }
 set ring_inputs {}

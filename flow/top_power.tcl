@@ -9,11 +9,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # SPINE AND CHANNEL GRID
 # Rails and M5/M6 straps feed the top's own cells, M7 straps run over the tiles onto their M6 supply pins,
-# and the M8/M9 mesh carries the bumps.
+# and the M8/M9 mesh carries the bumps. The M5 pairs stand 2.7 um apart, half the tiles' pitch, so that the rails
+# reach a via stack every 2.7 um: with the tiles' 5.4 um, sign-off read 1.86% of drop on VSS at a clock leaf buffer
+# of the spine (clkbuf_6_6, at 123.0, 245.7 um), almost all of it along the M1 rail between two stacks.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 
