@@ -478,12 +478,17 @@ def errors(case):
         case.send_words(enc.slice_words(next(good_codes), tag), label)
 
     # LANE ERRORS
+    # Before each check a write of all ones goes to a tile register other than ERR_CLEAR: a read-only
+    # one, or an unlisted address below 0x10. It is acknowledged and changes nothing (interface, Ring),
+    # so the lane's error must still be there, with its class and a count of one.
     label = 10
-    for bad, error_class in zip(bad_codes, expected_classes):
+    stray_addresses = (REG_ERR_SUMMARY, REG_LANE_ERR, REG_CONFLICTS_LO, 0x0F)
+    for bad, error_class, stray in zip(bad_codes, expected_classes, stray_addresses):
         case.note(label)
         case.send_words(enc.slice_words(bad, 25), label)
         good_slice(label)
         case.wait_done(label)
+        case.ring_write(stop_of(0), stray, 0xFF)
         case.lane_error(0, error_class)
         more_background(4)
         label += 1
