@@ -345,6 +345,10 @@ def workload(case):
         case.ring_read(stop_of(tile), REG_CONFLICTS_HI, 8, 0, mode=3)
 
 
+STARVE_IDLE = 64
+STARVE_SHAPE = (32, 16)
+
+
 def all_delta(case):
     case.watchdog(60000)
     case.command(MEASURE, MAX_LANES)
@@ -352,6 +356,39 @@ def all_delta(case):
     pieces = [case.image_slice(file, 32, 16, 'random', fmt=index % 2, delta_only=True, runs=False, repeats=False)
               for index in range(MAX_LANES)]
     code = enc.encode_file(file, pieces)
+
+    # DELTAS ACROSS STALLS
+    # Tile 0 alone holds this file and its four lanes take one slice each. Every block is delta coded,
+    # and two selectors take turns in stretches of four blocks. Each stretch opens with a history hit
+    # that brings its selector to the front, so its second block carries a delta followed by a
+    # selector run. Every data word comes on its own after an idle stretch, so each lane
+    # runs dry once a word, at a new place each time, between a delta and the run length after it
+    # among them. Decoding resumes where it stopped (interface, Codebook banks and lines), so every
+    # line matches the model. The step comes first, so that the measured window finds every lane free,
+    # and its content is drawn after that of the measured file.
+    starved = case.file(2, 0x01, 48, 40, 8)
+    starved_pieces = []
+    for index in range(LANES):
+        width, height = STARVE_SHAPE
+        pair = case.rng.sample(range(len(starved['selectors'])), 2)
+        image = [(case.rng.randrange(len(starved['endpoints'])), pair[(block // 4) % 2])
+                 for block in range(width * height)]
+        starved_pieces.append({'width': width, 'height': height, 'format': index % 2, 'file': 2, 'tag': None,
+                               'line_base': case.line_base(width * height), 'image': image,
+                               'delta_only': True, 'repeats': False})
+    starved_code = enc.encode_file(starved, starved_pieces)
+    case.load(starved_code)
+    starved_words = [enc.slice_words(slice_code, 24 + index) for index, slice_code in enumerate(starved_code['slices'])]
+    for words in starved_words:
+        case.send_words(words[:1], label=1)
+    for position in range(1, max(len(words) for words in starved_words)):
+        for words in starved_words:
+            if position < len(words):
+                case.send_words([words[position]], label=1)
+                case.idle(STARVE_IDLE)
+    case.wait_done(1)
+
+    # MEASURED SLICES
     case.load(code)
     for slice_code in code['slices']:
         case.pool(slice_code, flags=MEASURED | RATE)
