@@ -673,12 +673,21 @@ module txc_tb;
   // While every tile holds lines and the L2 takes one line in several cycles, the round robin
   // must give each tile exactly one line in any TILES consecutive lines. The case marks the
   // lines of tile t with label first + t.
+  // LANE ORDER IN A TILE
+  // When the case also asks for the lane order, each tile's lines in the window come from LANES
+  // slices, one on each of its lanes, and every lane holds finished lines. The line arbiter's round
+  // robin over the lanes (interface, Codebook banks and lines) must then give each slice exactly one
+  // line in any LANES consecutive lines of its tile. A tile's first LANES lines in the window are not
+  // judged: the merger's assemblers took them while the lanes were still finishing their first lines.
   int order_lines_left = 0;
   int order_first_label = 0;
   int order_seen = 0;
   int order_recent [TILES];
+  bit order_lanes = 1'b0;
+  int order_tile_seen [TILES];
+  int order_tile_recent [TILES][LANES];
 
-  function automatic void check_tile_order(input int label, input logic [31:0] address);
+  function automatic void check_tile_order(input int label, input int slice, input logic [31:0] address);
     int tile;
     if (order_lines_left == 0 || label < order_first_label || label >= order_first_label + TILES)
       return;
@@ -691,9 +700,19 @@ module txc_tb;
       end
     order_recent[order_seen % TILES] = tile;
     order_seen++;
+    if (order_lanes) begin
+      for (int back = 1; back < LANES && order_tile_seen[tile] >= LANES; back++)
+        if (order_tile_recent[tile][(order_tile_seen[tile] - back) % LANES] == slice) begin
+          fail($sformatf("line 0x%08h of slice %0d, %0d lines of tile %0d after its previous line; every lane holds lines",
+                         address, slice, back, tile));
+          break;
+        end
+      order_tile_recent[tile][order_tile_seen[tile] % LANES] = slice;
+      order_tile_seen[tile]++;
+    end
     order_lines_left--;
     if (order_lines_left == 0)
-      $display("BENCH tile order kept over %0d lines", order_seen);
+      $display("BENCH tile order%s kept over %0d lines", order_lanes ? " and lane order" : "", order_seen);
   endfunction
 
   // L2 WRITE CHECK
@@ -750,7 +769,7 @@ module txc_tb;
       window_blocks += $countones(l2_wr_strb) / 8;
 
     if (!lines[index][633]) begin
-      check_tile_order(line_label(index), l2_wr_addr);
+      check_tile_order(line_label(index), slice, l2_wr_addr);
       slice_seen[slice]++;
       label_seen[line_label(index)]++;
       if (slice_seen[slice] == slice_required[slice])
@@ -1568,7 +1587,10 @@ module txc_tb;
           end else begin
             order_lines_left = int'(a);
             order_first_label = int'(b[7:0]);
+            order_lanes = b[8];
             order_seen = 0;
+            for (int t = 0; t < TILES; t++)
+              order_tile_seen[t] = 0;
           end
           index++;
         end

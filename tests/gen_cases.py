@@ -118,9 +118,10 @@ class Case:
         # With l2_period set, the L2 takes a line in one cycle of every l2_period instead.
         self.command(MODE, l2_low_percent, gap_percent | (l2_period << 16))
 
-    def tile_order(self, count, first_label):
-        # The next count lines of labels first_label + t, t the tile, leave in round-robin order.
-        self.command(TILE_ORDER, count, first_label)
+    def tile_order(self, count, first_label, lanes=False):
+        # The next count lines of labels first_label + t, t the tile, leave in round-robin order. With lanes,
+        # each tile's lines come from one slice on each of its lanes, and they leave round robin over its lanes too.
+        self.command(TILE_ORDER, count, first_label | (int(lanes) << 8))
 
     def wait_tile_order(self):
         self.command(TILE_ORDER, 0)
@@ -1121,9 +1122,11 @@ def ring(case):
     for tile in range(TILES):
         case.ring_read(stop_of(tile), REG_FILE, 0x10 | (tile + 1), tries=8)
 
-    # MERGER ORDER WITH EVERY TILE WAITING
+    # MERGER AND LINE ARBITER ORDER WITH EVERY TILE AND LANE WAITING
     # The L2 takes nothing until every lane holds a finished line, then one line in four cycles,
-    # so that all six tiles request at every grant.
+    # so that all six tiles request at every grant. Each tile's four slices hold its four lanes and
+    # have more lines than the window takes from them, so all four lanes request at every grant of
+    # the tile's line arbiter as well.
     case.mode(100, 0)
     for tile, code in enumerate(codes):
         for slice_code in code['slices']:
@@ -1131,7 +1134,7 @@ def ring(case):
     case.idle(300)
     case.ring_nonzero(stop_of(3), REG_LANE_BUSY, (1 << LANES) - 1)
     case.ring_print(TOP, REG_STATUS)
-    case.tile_order(16 * TILES, ORDER_LABEL)
+    case.tile_order(16 * TILES, ORDER_LABEL, lanes=True)
     case.mode(0, 0, l2_period=4)
     case.wait_tile_order()
     case.mode(0, 0)
