@@ -47,9 +47,12 @@ $(TILE)/synth/netlist.v: $(TILE)/synth.stamp
 
 # LAYOUT STAGES
 # layout_stage DIR STAGE SCRIPT PREVIOUS ENVIRONMENT EXTRA_INPUTS
+# The stage's environment is kept in a file of its own, so that a changed setting redoes the stage as well.
 define layout_stage
 $(1)/$(2).stamp: $(4) FORCE
-	@$$(STAMP) $$@ $(4) $(3) $$(LAYOUT_COMMON) $(6)
+	@mkdir -p $(1) && printf '%s\n' '$(strip $(5))' > $(1)/$(2).env.new
+	@cmp -s $(1)/$(2).env.new $(1)/$(2).env && rm $(1)/$(2).env.new || mv $(1)/$(2).env.new $(1)/$(2).env
+	@$$(STAMP) $$@ $(4) $(3) $$(LAYOUT_COMMON) $(6) $(1)/$(2).env
 
 $(1)/$(2).odb: $(1)/$(2).stamp
 	$(5) $$(LAYOUT) $(3) > $(1)/$(2).log 2>&1 || { tail -30 $(1)/$(2).log; exit 1; }

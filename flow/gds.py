@@ -57,5 +57,8 @@ if missing:
     sys.exit(1)
 
 # OUTPUT
-result.write(args.out)
+# Without the library's time stamp, the same layout gives the same file.
+save_options = db.SaveLayoutOptions()
+save_options.write_timestamp = False
+result.write(args.out, save_options)
 print(f"GDS wrote {args.out}: {result.cells()} cells")
