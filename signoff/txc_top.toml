@@ -122,6 +122,12 @@ from = ["u_ring_master.u_ring_stop.ring_out_valid", "u_ring_master.u_ring_stop.r
 reason = "one ring domain: in func and mbist the ring master and the tiles' ring stops launch and capture the ring on ring_clk, in capture all of them on clk through their ring clock muxes; the tiles' model relates the ring pins to both clocks because it keeps the mux's two inputs"
 
 [[crossing]]
+scheme = "other"
+from = ["u_ring_master.ring_out_data"]
+to = ["scan_out"]
+reason = "the stitch ends a scan chain on a ring master output register, which drives scan_out; scan_out carries data only in shift mode, when the ring master runs on clk"
+
+[[crossing]]
 scheme = "static"
 from = ["scan_in"]
 to = ["u_tile*.scan_in"]
