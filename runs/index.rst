@@ -478,6 +478,16 @@ the figure. Each record below the table gives the paths, the cause and the fix.
      - -
      - 0
      - 15,442
+   * - top closure: hold after routing, ring hops in shift, spine grid
+     - 11467d1 (layout of 98564ef)
+     - top
+     - GDS, sign-off whole run (on 5752417)
+     - +24.0 (sign-off +27.7)
+     - 0
+     - +8.1 (sign-off +5.6)
+     - -
+     - 0
+     - 16,209
 
 Records
 -------
@@ -497,3 +507,4 @@ Records
 - ``flow_timing_aim.rst``: why the flow's routed timing of the tile read 56 ps worse than sign-off's, and the aim that now reads within 8 ps of it near the failing line.
 - ``closure_build.rst``: the build whose flow aims at sign-off's timing, with the feed decoder's fields loaded in every cycle, the tile at 63%, the edge straps and the test-mode repairs.
 - ``ring_test_build.rst``: the special symbol and shift entry fixes, the tiles' minimum period, and the test-mode hold and port buffer faults that the sign-off runs of their builds found.
+- ``top_closure_eco.rst``: the top's hold change after routing, the ring hops sized for shift and the denser M5 straps of the spine.

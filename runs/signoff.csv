@@ -24,12 +24,16 @@ txc_top,bench_blocks_per_kcycle,6850
 txc_top,bench_cycles,19019
 txc_top,bench_window_end_ns,12183
 txc_top,bench_window_start_ns,8926
-txc_top,cell_area_um2,17197.9
-txc_top,core_area_um2,408669
-txc_top,die_area_um2,411604
-txc_top,hold_slack_ns,-0.045788
+txc_top,cell_area_um2,16208.6
+txc_top,core_area_um2,398024
+txc_top,die_area_um2,400920
+txc_top,excepted_endpoints,4120
+txc_top,exceptions,44
+txc_top,hold_slack_ns,0.005633
+txc_top,max_delays_ns,17.499
 txc_top,period_ns,0.833
-txc_top,power_mw,45.4266
-txc_top,setup_slack_ns,-0.033803
-txc_top,synth_cells,67783
-txc_top,wire_length_um,1.62022e+06
+txc_top,power_mw,42.0187
+txc_top,setup_slack_ns,0.02765
+txc_top,synth_cells,67755
+txc_top,timed_endpoints,193321
+txc_top,wire_length_um,1.54468e+06

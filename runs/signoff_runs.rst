@@ -532,3 +532,42 @@ met, and one miss of hold is left, 6 endpoints at FF in shift; setup at SS is +4
          endpoints miss, by 0.01288 ns in all
     fail min_period/func/SS: -0.027728 ns (at least 0), u_tile0/clk; 6 of 6 endpoints miss
     figures: period_ns=0.833 setup_slack_ns=0.045723 hold_slack_ns=-0.004595
+
+Top, whole runs on the layout of commit 11467d1
+-----------------------------------------------
+
+The first whole run (``-j 10``) failed crossings in functional and MBIST mode: the stitch of the new
+placement ends a scan chain on ``u_ring_master.ring_out_data[5]``, a ring register that drives
+``scan_out[341]``. The run was stopped, and 5752417 adds a crossing entry for it. The second run
+took 2 hours 10 minutes::
+
+    PASS  crossings    14 of 14 items passed, 308 s
+    OPEN  mutants      1 of 2 items passed, 1544 s
+    PASS  slack        72 of 72 items passed, 1748 s
+    PASS  ir           2 of 2 items passed, 2017 s
+    PASS  sdc          39 of 39 items passed, 5750 s
+    PASS  drc          3 of 3 items passed, 6103 s
+    PASS  routing      6 of 6 items passed, 7042 s
+    FAIL  levels       0 of 1 items passed, 0 s
+          fail txc_tile: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL txc_top (not signed off): 27 passed; failed: levels; open: mutants
+
+Setup is met by 27.7 ps at SS and hold by 5.6 ps at FF in every mode, and the drop is 0.93% on
+VDD and 0.86% on VSS. The tile's layout is that of 5eba712, but its GDS file is written without a
+time stamp since 11467d1, so its bytes differ from the file that the tile's run judged. The tile
+was run again on the new file (below), and the top's levels check read after it.
+
+Tile, whole run on the GDS of 11467d1
+-------------------------------------
+
+``-j 8``, 74 minutes, with the tests of 9cdeac5 and beside other work. The layout is that of
+5eba712; only the GDS file and the bench are new::
+
+    PASS  mutants      2 of 2 items passed, 3312 s
+          note: survivor 16 (all): rtl/txc_ring_stop.sv:65: u_ring_stop.addressed_q inverted
+    SIGNOFF PASS txc_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +9.7 ps at SS and hold +7.4 ps at FF, as before. The three new checks of the errors,
+all-delta and ring runs catch their mutants (29 of 30 drawn, 20 of 20 control). The top's levels
+check then passes (``--only levels``, 19 s). The merged GDS of the tile differed in its bytes from
+that of a build of the same commit in another folder, although the DEF files are equal.
